@@ -255,9 +255,13 @@ Grant merge
 -----------
 
 The south band ORs the tiles' grant outputs into the three issue ports and registers
-them. It also compares the ROB ID of each op it registers with the flushes sampled in the
-two cycles before and drops a younger op, so only the ops already in the issue flops
-when a flush arrives can reach the pipes after it.
+them. An op younger than a flush sampled in the two cycles before never raises its
+tile's ``gnt_valid``: each row already compares its ROB ID with the flush for its own
+kill, registers that result at the grant's edge, and in the read-out cycle drops its
+grant if either that result or the compare with the cycle's flush is set. So only the
+ops already in the issue flops when a flush arrives can reach the pipes after it. The
+check sits in the tiles because the south band, which made it after the eight-tile OR in
+the first top placement, had no time left for it (run top-r2).
 
 Register port
 -------------
@@ -498,7 +502,9 @@ The tile's other ports take their budgets from the same table. Its inputs driven
 from the top's flops (``wr_*``, ``ev_*``, ``rst_n``) arrive by 30% (333 ps), which is the
 clock to Q and the top wire. ``row_valid`` leaves from flops like ``req_out`` and is out
 by 20%. ``gnt_*`` are combinational from the grant flops and must leave by 65% (722 ps),
-which leaves the top 389 ps for the wire, the OR merge and the issue flop's setup.
+which leaves the top 389 ps for the wire, the OR merge and the issue flop's setup. The
+budgets that the constraints finally give differ from these first figures where a layout
+run showed the need; the timing budgets document lists them with their reasons.
 
 Verification
 ============
