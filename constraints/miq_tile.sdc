@@ -68,11 +68,8 @@ set_input_delay {*}$outside -min 0 $broadcast
 set_input_delay {*}$outside -max [expr {0.01 * $period}] [get_ports tile_id*]
 set_input_delay {*}$outside -min 0 [get_ports tile_id*]
 
-# grants to the south band: the read-out of entry and payload at 45%; gnt_valid, which also
-# takes the row's flush compare of the read-out cycle, at 35%, leaving the south band the wire
-# from the farthest tile and the OR of eight
-set_output_delay {*}$outside -max [expr {0.45 * $period}] [get_ports {gnt_entry* gnt_payload*}]
-set_output_delay {*}$outside -max [expr {0.35 * $period}] [get_ports gnt_valid*]
+# grants to the south band
+set_output_delay {*}$outside -max [expr {0.45 * $period}] [get_ports gnt_*]
 set_output_delay {*}$outside -min 0 [get_ports gnt_*]
 
 # occupancy to the north band

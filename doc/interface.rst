@@ -449,9 +449,10 @@ later. The ops that the sender takes away were never accepted and have no effect
 
 Ops on the issue pins in the cycle right after E0 (sampled by the pipes at E1) were
 registered before the flush was known and can be younger than it. The pipes drop them by
-ROB ID. Every tile drops from ``gnt_valid`` a granted op that is younger than a flush
-sampled in the two cycles before, so ops registered at E1 and E2 that are younger never
-raise ``iss_valid``. From the pipes' sample at E2 on, no issued op is younger than the flush,
+ROB ID. A row that a flush sampled at E0 kills drops a grant of E1, and the south band
+holds ``iss_valid`` low in the cycle after E1 for an op registered at E1 that is younger
+than that flush, so ops registered at E1 and E2 that are younger never raise
+``iss_valid``. From the pipes' sample at E2 on, no issued op is younger than the flush,
 apart from correct-path ops accepted after E0, which cannot reach the pins before E5.
 
 At E1 the flush also clears the unresolved-store vector from ``flush_sq_index`` up to,
@@ -798,7 +799,7 @@ same table as described there. There are 977 pins in all at ``ENTRIES`` = 112.
      - 3
      - out
      - the tile grants on port p
-     - out by 65%
+     - out by 55%
    * - ``gnt_entry``
      - 3 x 7
      - out
@@ -841,6 +842,4 @@ clears that column in every row and in the written rows (the C2 bypass). The top
 the tile's own included, and drives the same 336 bits into every tile. ``gnt_valid``,
 ``gnt_entry`` and ``gnt_payload`` come combinationally from the grant flops and payload
 registers and are 0 on a port where the tile has no grant, so the south band merges the
-tiles with an OR. ``gnt_valid`` is low, while entry and payload still show the op, when
-the flush of the grant's edge or the ``ev_flush_*`` of the read-out cycle names the
-granted op as younger. ``rst_n`` resets only the valid, request and grant flops.
+tiles with an OR. A row that the flush of an edge kills takes no grant at that edge. ``rst_n`` resets only the valid, request and grant flops.

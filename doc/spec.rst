@@ -255,13 +255,16 @@ Grant merge
 -----------
 
 The south band ORs the tiles' grant outputs into the three issue ports and registers
-them. An op younger than a flush sampled in the two cycles before never raises its
-tile's ``gnt_valid``: each row already compares its ROB ID with the flush for its own
-kill, registers that result at the grant's edge, and in the read-out cycle drops its
-grant if either that result or the compare with the cycle's flush is set. So only the
-ops already in the issue flops when a flush arrives can reach the pipes after it. The
-check sits in the tiles because the south band, which made it after the eight-tile OR in
-the first top placement, had no time left for it (run top-r2).
+them. Each column's three grants that reach the center band (T0, T2 and T4 in the west,
+T1, T3 and T5 in the east) are ORed there, and one bundle per column goes on to the
+south band, where T6 and T7 join it. A flush sampled at E0 can meet an op on its way to
+issue in two places. A row granted at E1 was picked from requests registered before its
+kill, so the row drops that grant at E1 itself. A row granted at E0 is read out and
+registered for issue at E1 unchecked; in the cycle after E1 the south band compares the
+issue register's ROB ID with the flush, held for one more edge, and holds ``iss_valid``
+low for a younger op. So only the ops already in the issue flops when a flush arrives
+can reach the pipes after it. The compare lies between registers, because after the
+eight-tile OR of the read-out it had no time left (run top-r2).
 
 Register port
 -------------

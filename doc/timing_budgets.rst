@@ -25,10 +25,8 @@ ports          direction partner in the top         the tile delivers or gets SD
 ``ev_*``       in        center band capture flops  at 40% (444 ps)           444 ps (40%)
 ``rst_n``      in        core reset register        at 40% (444 ps)           444 ps (40%)
 ``tile_id``    in        tied at the top            static                    11 ps (1%)  
-``gnt_entry``, out       south band issue flops     at the pin by 55%         500 ps (45%)
-``gnt_payload``                                     (611 ps)
-``gnt_valid``  out       south band issue flops     at the pin by 65%         389 ps (35%)
-                                                    (722 ps)
+``gnt_*``      out       south band issue flops     at the pin by 55%         500 ps (45%)
+                                                    (611 ps)
 ``row_valid``  out       north band allocation      at the pin by 20%         889 ps (80%)
                                                     (222 ps)
 ``scan_*``     both      top scan ports             at 40% either way         40%
@@ -91,17 +89,8 @@ The grant ports are combinational from the grant flops (E3) and the payload regi
 south band captures their OR in the issue flops at E4. The farthest tiles are T0 and T1, whose pins
 face the north band: up to 450 um to the merge, 220 ps. The OR of eight tiles takes two gate levels
 (about 40 ps) and the issue flop's setup, uncertainty and OCV take 100 ps, so the top needs 360 ps.
-We give the entry and payload 500 ps (45%), and the tile must drive those pins by 611 ps, which
-covers the grant flop, the 14-way payload select and the route to the pin with about 300 ps to
-spare.
-
-``gnt_valid`` also carries the flush check: each row drops its grant when the flush of the grant's
-edge (registered in the row) or a flush of the read-out cycle names its op as younger, and the
-second one is a compare of the row's ROB ID against ``ev_flush_rob_id``, which arrives at 40%. The
-south band's issue valid then needs only the wire and the OR, 360 ps, so ``gnt_valid`` gets 389 ps
-(35%) and the tile keeps 248 ps after the flush arrives for the compare, the grant AND, the OR of 14
-rows and the route to the pin. In the first top placement the south band made this check itself,
-after the eight-tile OR, and missed setup by 300 ps (run top-r2).
+We give it 500 ps (45%), and the tile must drive its pins by 611 ps, which covers the grant flop,
+the 14-way payload select and the route to the pin with about 300 ps to spare.
 
 Occupancy
 ---------

@@ -478,6 +478,8 @@ module miq
     .gnt_valid       (gnt_valid),
     .gnt_entry       (gnt_entry),
     .gnt_payload     (gnt_payload),
+    .ev_flush_valid  (ev_flush_valid),
+    .ev_flush_rob_id (ev_flush_rob_id),
     .iss_valid       (iss_valid),
     .iss_entry       (iss_entry),
     .iss_payload     (iss_payload)

@@ -1,8 +1,7 @@
 // Row tile of the scheduler: ROWS entries with their age, dependence and tag state, and the pick of
 // the three ports. Each edge writes the rows named by the dispatch bundle and applies the events to
 // the resident rows, and every row compares its age row with the requests of all entries to register
-// a one-hot grant per port. In the next cycle the tile reads out the granted row's entry and payload,
-// and raises gnt_valid only if no flush of the grant's edge or of that cycle names the op as younger.
+// a one-hot grant per port. In the next cycle the tile reads out the granted row's entry and payload.
 module miq_tile
   import miq_pkg::*;
 (
@@ -66,7 +65,6 @@ module miq_tile
 
   logic [ROWS*PORTS-1:0]                   row_request;
   logic [ROWS*PORTS-1:0]                   row_grant;
-  logic [ROWS*PORTS-1:0]                   row_grant_live;
   logic [ROWS*PAYLOAD_BITS-1:0]            row_payload;
 
   // entry numbers of the rows
@@ -172,7 +170,6 @@ module miq_tile
       .req_in          (req_in),
       .request         (row_request[r*PORTS +: PORTS]),
       .grant           (row_grant[r*PORTS +: PORTS]),
-      .grant_live      (row_grant_live[r*PORTS +: PORTS]),
       .valid           (row_valid[r]),
       .payload         (row_payload[r*PAYLOAD_BITS +: PAYLOAD_BITS])
     );
@@ -192,7 +189,7 @@ module miq_tile
     gnt_payload = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int r = 0; r < ROWS; r++) begin
-        gnt_valid[p] |= row_grant_live[r*PORTS + p];
+        gnt_valid[p] |= row_grant[r*PORTS + p];
         gnt_entry[p*ENTRY_BITS +: ENTRY_BITS] |= {ENTRY_BITS{row_grant[r*PORTS + p]}} & row_entry[r*ENTRY_BITS +: ENTRY_BITS];
         gnt_payload[p*PAYLOAD_BITS +: PAYLOAD_BITS] |= {PAYLOAD_BITS{row_grant[r*PORTS + p]}} & row_payload[r*PAYLOAD_BITS +: PAYLOAD_BITS];
       end

@@ -2,7 +2,7 @@
 // the request and grant flops of the three ports. A written row takes its new value whole, while a
 // resident row takes the column clears, resolutions, wakeups and flush of the edge. The pick ANDs the
 // stored age row with every entry's request on a port, and the row wins when none of those is set.
-// The live grant drops an op that a flush of the grant's edge or of the read-out cycle names.
+// A grant is dropped at the edge at which the row's flush kill lands.
 module miq_tile_row
   import miq_pkg::*;
 (
@@ -33,7 +33,6 @@ module miq_tile_row
   input  logic [PORTS*ENTRIES-1:0]         req_in,
   output logic [PORTS-1:0]                 request,
   output logic [PORTS-1:0]                 grant,
-  output logic [PORTS-1:0]                 grant_live,
   output logic                             valid,
   output logic [PAYLOAD_BITS-1:0]          payload
 );
@@ -57,7 +56,6 @@ module miq_tile_row
   logic [PAYLOAD_BITS-1:0]   payload_q;
   logic [PORTS-1:0]          request_q;
   logic [PORTS-1:0]          grant_q;
-  logic                      flush_q;
 
   logic                      wake_hit;
   logic                      flush_hit;
@@ -165,14 +163,10 @@ module miq_tile_row
     end else begin
       valid_q <= valid_next;
       request_q <= request_next;
-      grant_q <= grant_next;
+      // A row that the flush of this edge kills keeps no grant, since the pick saw its request
+      // before the flush did. The flush compare arrives well before the pick.
+      grant_q <= grant_next & {PORTS{~flush_hit}};
     end
-  end
-
-  // The flush of the grant's own edge, whose compare the row already makes. The payload stays
-  // unchanged in the read-out cycle, since a requesting row is never written.
-  always_ff @(posedge clk) begin
-    flush_q <= flush_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -183,9 +177,6 @@ module miq_tile_row
 
   assign request = request_q;
   assign grant = grant_q;
-  // A grant issues only if no flush of this cycle or the last names the row's op as younger. The
-  // payload read-out keeps the plain grant, so the flush compare stays off the payload path.
-  assign grant_live = grant_q & ~{PORTS{flush_q | flush_hit}};
   assign valid = valid_q;
   assign payload = payload_q;
 
