@@ -9,8 +9,8 @@ CI_OUT       = $(BUILD)/signoff-ci
 
 ci: ci-function ci-tile ci-top ## everything CI runs, about 20 minutes
 
-ci-function: ## lock, design, bench and mutants of the top (the bench covers the tiles in place)
-	signoff run signoff/miq.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/miq-function
+ci-function: ## lock, design, bench, coverage and mutants of the top (the bench covers the tiles in place)
+	signoff run signoff/miq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/miq-function
 	$(MAKE) --no-print-directory fourstate
 
 tile-gate: ## tile: stop on unconstrained endpoints, unconnected supplies or loose macros after global placement

@@ -44,3 +44,7 @@ top-report: ## top: timing, cell count and Vt mix of one stage (TOP_STAGE=3_plac
 top-check: ## top: hold the placed top and its flow settings to the floorplan targets
 	$(PYTHON) scripts/check_top_floorplan.py --config flow/miq/config.mk \
 	  --odb $(abspath $(BUILD))/miq/results/asap7/miq/base/3_place.odb
+
+top-congestion: ## top: global route of a placed stage for its congestion (TOP_STAGE=3_place), database unchanged
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion_$(TOP_STAGE) STAGE=$(TOP_STAGE) STAGE_SDC=$(TOP_STAGE).sdc

@@ -75,6 +75,9 @@ export SETUP_SLACK_MARGIN     = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# M7 over the tiles and the power-only M8 in global routing (see the hook)
+export PRE_GLOBAL_ROUTE_TCL  = $(MIQ_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MIQ_FLOW)/global_route_post.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

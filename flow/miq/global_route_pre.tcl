@@ -1,0 +1,17 @@
+# Global routing of the top: signal layers and their adjustments
+#
+# The tiles obstruct M1 to M6, so over a tile the only signal layer is M7. The global router
+# treats a layer that is blocked below and has no routing layer above it as unusable over a
+# macro, which left M7 over all eight tiles with no capacity: every bus between the bands then
+# overflowed on M3 and M5 (top-r3, 767,000 overflow with M7 8.98% used; with M8 in the range M7
+# carried the buses). Global routing therefore reaches M8, which an obstruction over the whole
+# die keeps empty, and POST_GLOBAL_ROUTE_TCL takes both back before the database is written, so
+# that detailed routing keeps M7 as its top layer and M8 for power alone.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ::miq_m8_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
+# Over the tiles M7 holds only straight vertical buses between the bands, no pins and no cells.
+set_global_routing_layer_adjustment M7 0.05
