@@ -34,7 +34,7 @@ top-final-check: ## own check: the routed top against the floorplan, keep-out, p
 handoff: ## hand-off views in build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 	mkdir -p $(HANDOFF)/miq_tile $(HANDOFF)/miq
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/miq_tile/miq_tile.gds
-	cp $(TILE_RESULTS)/miq_tile.lef $(TILE_RESULTS)/miq_tile_*.lib $(HANDOFF)/miq_tile/
+	cp $(TILE_RESULTS)/miq_tile.lef $(foreach c,slow fast typical,$(TILE_RESULTS)/miq_tile_$(c).lib) $(HANDOFF)/miq_tile/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/miq_tile/miq_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/miq_tile/miq_tile.spef
 	cp constraints/miq_tile.sdc $(HANDOFF)/miq_tile/

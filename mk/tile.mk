@@ -42,6 +42,16 @@ tile-views: tile-gds ## tile: abstract LEF and one Liberty view per corner
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
+# Early views, for a top that starts while the tile routes: timing from the tree's database with
+# placement parasitics, one corner a session, and the floorplan's abstract. The top takes them
+# with TILE_VIEWS_EARLY=1; sign-off always reads the final views.
+tile-views-early: ## tile: early timing views from 4_cts and the floorplan's abstract
+	for corner in slow fast; do \
+	  $(TILE_FLOW) run CORNERS=$$corner VIEWS_STAGE=4_cts RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_early_$$corner || exit 1; \
+	done
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_early_lef.tcl RUN_LOG_NAME_STEM=views_early_lef
+
 tile-check: ## tile: hold the placed tile and the flow settings to the floorplan and scan targets
 	$(PYTHON) scripts/check_tile_floorplan.py --config flow/miq_tile/config.mk \
 	  --odb $(TILE_RESULTS)/3_3_place_gp.odb

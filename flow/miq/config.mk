@@ -10,9 +10,15 @@ export PLATFORM        = asap7
 
 # tile views, written by the tile's flow
 TILE_VIEWS ?= $(MIQ_ROOT)/build/miq_tile/results/asap7/miq_tile/base
+ifeq ($(TILE_VIEWS_EARLY),1)
+export TILE_LEF       = $(TILE_VIEWS)/miq_tile_early.lef
+export TILE_LIB_SLOW  = $(TILE_VIEWS)/miq_tile_slow_4_cts.lib
+export TILE_LIB_FAST  = $(TILE_VIEWS)/miq_tile_fast_4_cts.lib
+else
 export TILE_LEF       = $(TILE_VIEWS)/miq_tile.lef
 export TILE_LIB_SLOW  = $(TILE_VIEWS)/miq_tile_slow.lib
 export TILE_LIB_FAST  = $(TILE_VIEWS)/miq_tile_fast.lib
+endif
 # Before the tile has views (as in CI), synthesis takes the tile's ports from TILE_PORTS, its port
 # list cut from the RTL by mk/top.mk, as a black box. Once the views exist the Liberty cell stands
 # for it instead, because Yosys refuses a module that is both.

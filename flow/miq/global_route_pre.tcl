@@ -13,5 +13,9 @@ set ::miq_m8_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] f
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
+# Every bus crosses between the tile columns in a band or a row channel, where M4 and M6 run
+# horizontally over few pins; the overflow of top-r4 sat at that crossing.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
 # Over the tiles M7 holds only straight vertical buses between the bands, no pins and no cells.
 set_global_routing_layer_adjustment M7 0.05
