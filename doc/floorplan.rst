@@ -135,6 +135,14 @@ on the east and west edges.
 Signals route on M1 to M7. The tiles use M1 to M6 and block them, so every bus that crosses a
 tile runs vertically on M7 and turns only in a band or a channel. M8 and M9 carry power only.
 
+The global router sees M7 over a tile as a lone layer, obstructed below and, while M7 ends the
+signal range, with nothing above, and it then gives M7 no capacity there at all: in run top-r3 the
+buses between the bands went onto M3 and M5 over the tiles and overflowed by 767,000. The top's
+global route therefore runs with the range M2 to M8 and an obstruction on M8 over the whole die,
+so that M8 takes nothing; its post hook fails the stage if a guide lies on M8, then removes the
+obstruction and sets M7 back as the top layer, which is the one that detailed routing uses
+(``flow/miq/global_route_pre.tcl`` and ``global_route_post.tcl``).
+
 Bumps
 -----
 

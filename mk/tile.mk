@@ -74,12 +74,12 @@ ECO_RESULTS   = $(TILE_WORK)/results/asap7/miq_tile/eco
 
 .PHONY: tile-eco tile-eco-views
 
-tile-eco: ## tile: timing and slew ECO on the routed tile (ECO_START), finished to GDS in the variant 'eco'
+tile-eco: ## tile: threshold-voltage ECO for setup and slew on the routed tile (ECO_START), finished to GDS in the variant 'eco'
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/
 	cp constraints/miq_tile.sdc $(ECO_RESULTS)/eco_input.sdc
 	$(TILE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/miq_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow fast typical"
 	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 tile-eco-views: ## tile: LEF and one Liberty view per corner of the ECO variant
