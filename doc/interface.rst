@@ -421,6 +421,10 @@ resolved. The store must have been dispatched and issued. Its bit in the unresol
 vector is cleared and its column is cleared in every entry at the next edge. Both buses
 may name the same store.
 
+While a bus's valid is low, its other fields carry no meaning and may hold any value; the
+bench drives random values there (a stuck-at-one mutant of a store-address valid survived while
+it drove zeros).
+
 A violation (``viol_valid``) trains the predictor entry of ``viol_pc`` at the next edge:
 its distance becomes ``viol_distance`` and its counter rises by one, saturating at 3.
 

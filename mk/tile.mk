@@ -76,7 +76,7 @@ ECO_RESULTS   = $(TILE_WORK)/results/asap7/miq_tile/eco
 
 tile-eco: ## tile: threshold-voltage ECO for setup and slew on the routed tile (ECO_START), finished to GDS in the variant 'eco'
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/
+	cp $(ECO_START)/6_final.odb $(ECO_START)/1_2_yosys.v $(ECO_RESULTS)/
 	cp constraints/miq_tile.sdc $(ECO_RESULTS)/eco_input.sdc
 	$(TILE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/miq_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow fast typical"

@@ -108,3 +108,43 @@ it. Area is standard-cell area without fill.
      -
      -
      - `top-r2 <top-r2.rst>`_
+   * - tile-r5
+     - tile
+     - GDS, signoff
+     - -225.8 ps
+     - -6,748 ps
+     - +5.6 ps
+     - 0
+     - 0
+     - 4,414 um2
+     - `tile-r5 <tile-r5.rst>`_
+   * - tile-r6
+     - tile
+     - GDS, threshold-voltage ECO, signoff
+     - -74.0 ps
+     - -2,055 ps
+     - +3.1 ps
+     - 0
+     - 0
+     - 4,410 um2
+     - `tile-r6 <tile-r6.rst>`_
+   * - top-r3
+     - top
+     - placement, global route study
+     -
+     -
+     -
+     - 767,146 to 30,817
+     -
+     -
+     - `top-r3 <top-r3.rst>`_
+   * - top-r4
+     - top
+     - clock tree; global route did not converge
+     - -19.8 ps
+     - -20 ps
+     - +10.0 ps
+     - 22,167 to 29,994
+     -
+     -
+     - `top-r4 <top-r4.rst>`_

@@ -632,6 +632,19 @@ package miq_stim_pkg;
           tag_woken[t] = at;
         end
       end
+      // A bus's fields carry no meaning while its valid is low, so they take random values.
+      for (int b = 0; b < WAKE_BUSES; b++)
+        if (!pins.wake_valid[b]) pins.wake_tag[b*TAG_BITS +: TAG_BITS] = TAG_BITS'(random());
+      for (int b = 0; b < STA_BUSES; b++)
+        if (!pins.sta_valid[b]) pins.sta_index[b*SQ_BITS +: SQ_BITS] = SQ_BITS'(random());
+      if (!pins.viol_valid) begin
+        pins.viol_pc = PC_BITS'(random());
+        pins.viol_distance = DIST_BITS'(random());
+      end
+      if (!pins.flush_valid) begin
+        pins.flush_rob_id = ROB_BITS'(random());
+        pins.flush_sq_index = SQ_PTR_BITS'(random());
+      end
       return pins;
     endfunction
 

@@ -50,13 +50,13 @@ proc report_state {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slvt_share]]
 }
 
-# the instance behind a timing path point, if it is a cell
+# the instance behind a timing path point, if it is a cell (through the timer's own instance, as
+# database names escape the brackets that the timer's names carry)
 proc point_inst {pin} {
-    set name [get_full_name $pin]
-    if {[string first / $name] < 0} {
+    if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
         return ""
     }
-    return [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    return [sta::sta_to_db_inst $cell]
 }
 
 set ::block $block
@@ -169,11 +169,17 @@ proc slew_violators {} {
         report_slews -scenes typical $pin
     }
     sta::redirect_file_end
+    # names hold brackets, which get_pins would read as patterns
+    set exact {}
+    foreach pin $pins {
+        lappend exact [string map {[ \\[ ] \\]} $pin]
+    }
+    set pins $exact
     set handle [open $file]
     while {[gets $handle line] >= 0} {
         if {[regexp {^(\S+) \^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $line -> pin rise fall]} {
             if {max($rise, $fall) > 60.0} {
-                lappend pins $pin
+                lappend pins [string map {[ \\[ ] \\]} $pin]
             }
         }
     }
