@@ -55,6 +55,13 @@ The first figure is a modelling limit of the router rather than of the layout; t
 demand against 60 um of band height. Detailed routing was not started, since the rule is to start
 it only with the overflow gone.
 
+Scan
+----
+
+``make scan-sim-top`` on the clock-tree database of top-r4, with tile-r6's netlist after its ECO
+in all eight slots, traced 71 chains holding all 29,714 scan flops and shifted a pattern through
+each intact (``SCAN PASS``).
+
 Next
 ----
 

@@ -28,7 +28,10 @@ its scan stitched and its tree built, and meets setup after the tree but for one
 (-19.8 ps); its global route does not converge, so it has no routed layout and its layout, power,
 drop and final-netlist checks have not run. The causes are recorded in runs/top-r3.rst and
 runs/top-r4.rst. RTL freeze has not been declared, since the top's routing may need changes to
-the band logic. Every open item is in `signoff/pending`.
+the band logic. The placed cell count, 277,000 at `ENTRIES` = 112, is a third over the estimate
+of 206,000; at 96 entries, the low end of the allowed range, the tiles would shrink by about a
+fifth, which would come nearer, and the choice is to be made with the RTL freeze. Every open item
+is in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,7 +48,7 @@ the band logic. Every open item is in `signoff/pending`.
 | SLVT share | at most 32% of cells | 31.60% of the tile | tile-r6 with ECO |
 | IR drop at 1.25 x virus power, per rail and tile instance | 3% | not measured, the top is not routed | |
 | scan chains | at most 450 flops | tile 8 x 427, top 5 x 388, 1 x 387 and 1 x 59 | tile-r6, top-r4 |
-| cells | about 206,000 placed in all | tile 28,573 synthesized, 31,275 placed; top 20,070 synthesized | tile-r6, top-r4 |
+| cells | about 206,000 placed in all | 277,059 placed without taps: 8 x 31,275 in the tiles, 26,859 in the top (30,461 with taps) | tile-r6, top-r4 after the tree |
 | tile IR drop at virus power | 0.6% (the tile's share) | 0.41% VSS, 0.30% VDD | tile-r6 with ECO, signoff ir |
 | virus power, tile | reported | 11.54 mW at FF | tile-r6 with ECO, signoff power |
 | DRC and LVS, tile | no class beyond a stock block's | 0 markers over 258 rules, LVS pass | tile-r6 with ECO, signoff |
