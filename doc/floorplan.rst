@@ -12,21 +12,21 @@ band and a tile is short except the buses that run over the tiles on M7.
                         disp_* (north edge)
     +-----------------------------------------------------+ 336
     | north band: capture, allocation, predictor, cfg     | viol_* (E), cfg_* (W)
-    +-------------------------+-+-------------------------+ 318
+    +-------------------------+-+-------------------------+ 306
     | T0  MX, pins up         | | T1  MX, pins up         |
-    +-------------------------+ +-------------------------+ 251.04
+    +-------------------------+ +-------------------------+ 245.52
     |          4 um channel, no pins                      |
-    +-------------------------+ +-------------------------+ 247.04
+    +-------------------------+ +-------------------------+ 241.52
     | T2  R0, pins down       | | T3  R0, pins down       |
-    +-------------------------+ +-------------------------+ 180.08
+    +-------------------------+ +-------------------------+ 181.04
     | center band: events, pick crossing, [keep-out]      | wake_*, sta_* (E), flush_* (W)
-    +-------------------------+ +-------------------------+ 155.92
+    +-------------------------+ +-------------------------+ 146.96
     | T4  MX, pins up         | | T5  MX, pins up         |
-    +-------------------------+ +-------------------------+ 88.96
+    +-------------------------+ +-------------------------+ 86.48
     |          4 um channel, no pins                      |
-    +-------------------------+ +-------------------------+ 84.96
+    +-------------------------+ +-------------------------+ 82.48
     | T6  R0, pins down       | | T7  R0, pins down       |
-    +-------------------------+-+-------------------------+ 18
+    +-------------------------+-+-------------------------+ 22
     | south band: grant merge, issue registers            |
     +-----------------------------------------------------+ 0
                         iss_* (south edge)
@@ -35,23 +35,25 @@ Die and tile slots
 ------------------
 
 The die is 288 x 336 um, six by seven bump pitches of 48 um with a 24 um margin from the outer
-bumps to every edge. The tile outline comes from the tile's own flow and is 133.92 x 66.96 um.
+bumps to every edge. The tile outline comes from the tile's own flow and is 120.96 x 60.48 um.
 ``flow/miq/setup.tcl`` derives every slot from the die and the tile outline, and
 ``flow/miq/floorplan.tcl`` finds the tiles by their master and places them:
 
 * The columns stand 12 um apart, centered on the die. ``place_macro`` puts the tile pins on the
   top's M3 and M5 tracks, whose common pitch is 0.144 um, so the west column starts at
-  x = 4.032 um and the east one at 149.904 um, which leaves an 11.952 um channel between them.
-* The north and south bands are 18 um high. The outer and inner tiles of a column are 4 um apart;
-  nothing enters a tile on those facing edges, and the 2 um row halo above and below a tile
-  leaves that channel empty.
-* Rows stop 3.3 um beside a tile. The margins at the east and west edges are only about 4 um
-  wide, and in a trial run slivers of rows there trapped cells that the legalizer could not
-  place, so they hold none. The channel between the columns keeps 5.35 um of rows for the
+  x = 16.992 um and the east one at 149.904 um, which leaves an 11.952 um channel between them
+  and margins of about 17 um at the east and west edges.
+* The outer and inner tiles of a column are 4 um apart. Nothing enters a tile on those facing
+  edges, and the 2 um row halo above and below a tile leaves that channel empty.
+* The north band is 30 um high and the south band 22 um. Every bus that changes column does so
+  in a band, and the north band carries most of them, since the row writes and the grants of T0
+  and T1 cross there. In run top-r4, with 18 um bands, the global router's overflow lay at that
+  crossing.
+* Rows stop 3.3 um beside a tile. The channel between the columns keeps 5.35 um of rows for the
   repeaters of the buses that run north and south; without them the pick crossing lost another
   400 ps at placement.
-* The center band takes what is left: 336 - 2 x 18 - 4 x 66.96 - 2 x 4 = 24.16 um, from
-  y = 155.92 to 180.08 um.
+* The center band takes what is left: 336 - 30 - 22 - 4 x 60.48 - 2 x 4 = 34.08 um, from
+  y = 146.96 to 181.04 um.
 
 .. list-table:: Tile slots (lower left corner in um)
    :header-rows: 1
@@ -62,37 +64,35 @@ bumps to every edge. The tile outline comes from the tile's own flow and is 133.
      - orientation
      - pin edge faces
    * - T0, T1
-     - 4.032, 149.904
-     - 251.04
+     - 16.992, 149.904
+     - 245.52
      - MX
      - north band
    * - T2, T3
-     - 4.032, 149.904
-     - 180.08
+     - 16.992, 149.904
+     - 181.04
      - R0
      - center band
    * - T4, T5
-     - 4.032, 149.904
-     - 88.96
+     - 16.992, 149.904
+     - 86.48
      - MX
      - center band
    * - T6, T7
-     - 4.032, 149.904
-     - 18.0
+     - 16.992, 149.904
+     - 22.0
      - R0
      - south band
 
-With the 126 x 63 um outline of the first estimate the center band was 40 um high. The larger
-routed tile takes 16 um of it, and the east and west margins shrink from 12 um to about 4 um.
-The die is fixed at RTL freeze, so this band height is the one to plan the center band's logic
-for unless the die grows by one bump row to 384 um.
+At 112 entries the routed tile was 133.92 x 66.96 um, which left 18 um bands, a 24.16 um center
+band and margins of about 4 um. The smaller tile at 96 entries gives the bands that height back.
 
 Thermal keep-out
 ----------------
 
 The keep-out for the thermal diode and the ring-oscillator monitor is 14 x 14 um, centered at
-(72, 168) um, from x = 65 to 79 um and y = 161 to 175 um. It lies in the center band with about
-5 um of the band above and below it. The floorplan hook marks it three ways: a hard placement
+(72, 168) um, from x = 65 to 79 um and y = 161 to 175 um. It lies in the center band, 14 um
+above its lower edge and 6 um below its upper edge. The floorplan hook marks it three ways: a hard placement
 blockage, routing obstructions on M1 to M7, and cut rows, so that no cell, tap or rail enters it.
 Only the M8 and M9 straps cross it. Its site at (72, 168) um is a VDD bump site, and that bump is
 left out.
@@ -118,19 +118,19 @@ on the east and west edges.
      - whole edge
    * - ``viol_*``
      - east
-     - north band, y 318 to 336
+     - north band, y 306 to 336
    * - ``wake_*``, ``sta_*``
      - east
-     - center band, y 155.92 to 180.08
+     - center band, y 146.96 to 181.04
    * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - west
-     - north band, y 318 to 336
+     - north band, y 306 to 336
    * - ``flush_*``, ``clk_core``, ``rst_core_n``
      - west
-     - center band, y 155.92 to 180.08
+     - center band, y 146.96 to 181.04
    * - ``scan_*``
      - west
-     - between the south and center bands, y 18 to 155.92
+     - between the south and center bands, y 22 to 146.96
 
 Signals route on M1 to M7. The tiles use M1 to M6 and block them, so every bus that crosses a
 tile runs vertically on M7 and turns only in a band or a channel. M8 and M9 carry power only.
@@ -142,6 +142,15 @@ global route therefore runs with the range M2 to M8 and an obstruction on M8 ove
 so that M8 takes nothing; its post hook fails the stage if a guide lies on M8, then removes the
 obstruction and sets M7 back as the top layer, which is the one that detailed routing uses
 (``flow/miq/global_route_pre.tcl`` and ``global_route_post.tcl``).
+
+The router also counts M7 as a transition layer, because a VIA67 landing (54 nm) nearly fills the
+64 nm pitch, and halves M7 wherever M6 is obstructed below it, to leave room for wide vias. Over
+a tile no via can land, yet that rule left 3 of the 8 tracks of a 0.57 um gcell, about 700 over
+a tile's width against the roughly 900 bus wires that cross each north tile (run top-r4). The
+hook therefore raises M7 by 75% ahead of the halving. A tile then offers 7 tracks a gcell. In
+the bands the router sees 15 on M7 where there are 9, but M3 and M5 keep a quarter of their
+tracks in hand there, so the total vertical capacity that it counts in a band (34 a gcell)
+stays below the physical 35.
 
 Bumps
 -----

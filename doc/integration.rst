@@ -108,9 +108,9 @@ by location.
      - chains
    * - ``[8t+7:8t]``, t from 0 to 7
      - tile ``u_tile<t>``, its eight chains, all on ``clk_core``
-   * - ``[68:64]``
-     - the top's ``clk_core`` chains (``TOP_CORE_CHAINS`` = 5)
-   * - ``[69]``
+   * - ``[69:64]``
+     - the top's ``clk_core`` chains (``TOP_CORE_CHAINS`` = 6)
+   * - ``[70]``
      - the top's ``clk_cfg`` chain
 
 The two flops of each reset synchronizer are not on any chain.

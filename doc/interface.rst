@@ -21,7 +21,7 @@ receiver samples it at Ek+1. Edges of ``clk_cfg`` are written F0, F1 and so on.
 
 Vectors are packed with element i at ``[i*W +: W]``, element 0 in the low bits, for
 every per-slot, per-port and per-bus field. Slot 0 of a dispatch group is its oldest op.
-The sizes below are for ``ENTRIES`` = 112 (``ROWS`` = 14), as set in ``miq_pkg``.
+The sizes below are for ``ENTRIES`` = 96 (``ROWS`` = 12), as set in ``miq_pkg``.
 
 Ports of ``miq``
 ================
@@ -234,13 +234,13 @@ output sees 5 fF.
      - any
      - held by case analysis
    * - ``scan_in``
-     - 70
+     - 71
      - in
      - both (mode ``shift``)
      - any
      - shift mode only
    * - ``scan_out``
-     - 70
+     - 71
      - out
      - both (mode ``shift``)
      - any
@@ -279,7 +279,7 @@ for each accepted store in slot order, and takes ``flush_sq_index`` at a flush.
 Allocation
 ----------
 
-Entries are numbered 0 to 111. The rule is exact, because ``iss_entry`` shows its
+Entries are numbered 0 to 95. The rule is exact, because ``iss_entry`` shows its
 result. Let V\ :sub:`k` be the set of entries valid after Ek, A\ :sub:`k` the entries
 given to the group accepted at Ek (every valid slot, whether a flush kills it or not)
 and F\ :sub:`k` = not (V\ :sub:`k` or A\ :sub:`k` or A\ :sub:`k-1`).
@@ -296,7 +296,7 @@ An entry leaves V at the edge of its grant, of its kill by a flush, or never ent
 when its op is killed before the write. An entry granted at Ek-1 is therefore free in
 F\ :sub:`k-1` and can go to the group accepted at Ek. Because every accepted group stays
 counted in A for two edges and is in V from its write on, ``disp_ready`` never accepts a
-group that has no room. For example, with 104 entries valid and none ready, a group
+group that has no room. For example, with 88 entries valid and none ready, a group
 accepted at Ek-1 and another at Ek fill the last eight entries, and ``disp_ready`` is
 registered low at Ek.
 
@@ -708,7 +708,7 @@ The tile is hardened and integrated on its own, so its ports are part of the int
 It has one clock (``clk``, tied to ``clk_core``), and every signal pin lies on its long
 edge. Budgets are counted from the mean clock arrival at the tile's own registers. The
 request budgets come from the pick-loop table of the specification, and the others from the
-same table as described there. There are 977 pins in all at ``ENTRIES`` = 112.
+same table as described there. There are 921 pins in all at ``ENTRIES`` = 96.
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +790,12 @@ same table as described there. There are 977 pins in all at ``ENTRIES`` = 112.
      - flush, captured
      - in by 30%
    * - ``req_out``
-     - 3 x 14
+     - 3 x 12
      - out
      - request flops, bit ``p*ROWS + row``
      - out by 20%
    * - ``req_in``
-     - 3 x 112
+     - 3 x 96
      - in
      - every tile's requests, bit ``p*ENTRIES + e``
      - needed by 55%
@@ -815,7 +815,7 @@ same table as described there. There are 977 pins in all at ``ENTRIES`` = 112.
      - payload of the grant
      - out by 55%
    * - ``row_valid``
-     - 14
+     - 12
      - out
      - valid flop of each local row
      - out by 20%
@@ -843,7 +843,7 @@ row, never in a row written at the same edge. A flush on ``ev_flush_*`` clears t
 of every younger row and writes a younger op as not valid. A resolution on ``ev_sta_*``
 clears that column in every row and in the written rows (the C2 bypass). The top builds
 ``req_in`` by concatenating the eight tiles' ``req_out`` (entry ``e = t*ROWS + row``),
-the tile's own included, and drives the same 336 bits into every tile. ``gnt_valid``,
+the tile's own included, and drives the same 288 bits into every tile. ``gnt_valid``,
 ``gnt_entry`` and ``gnt_payload`` come combinationally from the grant flops and payload
 registers and are 0 on a port where the tile has no grant, so the south band merges the
 tiles with an OR. A row that the flush of an edge kills takes no grant at that edge. ``rst_n`` resets only the valid, request and grant flops.

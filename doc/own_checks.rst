@@ -24,7 +24,7 @@ Everything is built under ``build/checks/``.
      - every chain is traced and shifts the pattern with its traced length
    * - ``scan-sim-top``
      - the top's and the tile's databases, the same way
-     - as above, for all 70 chains of ``miq``
+     - as above, for all 71 chains of ``miq``
    * - ``flat-timing``
      - ``build/signoff/miq_tile`` and ``build/signoff/miq`` (netlists and SPEF), the top's SDC
      - setup and hold slack are not negative at SS and FF, in ``func`` and ``shift``

@@ -4,7 +4,7 @@ Shavano-MIQ specification
 
 Shavano-MIQ (``miq``) is the memory-operation scheduler of one core of a 96-core server
 processor. It sits between dispatch and the core's two load pipes and one store-address
-pipe. Each cycle it takes up to four micro-ops from dispatch, holds them in 112 entries,
+pipe. Each cycle it takes up to four micro-ops from dispatch, holds them in 96 entries,
 and issues on each of its three ports the oldest entry that is valid, has its base
 address register ready and has no dependence edge. A load that the dependence predictor
 marks gets an edge to one older store and waits until that store's address resolves.
@@ -16,11 +16,11 @@ Sizes
 =====
 
 Every size is set in the package ``miq_pkg`` (``rtl/miq_pkg.sv``), and the tile takes no
-parameter override. ``ENTRIES`` is planned at 112 and may be set from 96 to 128 in steps
-of 8. The count is chosen at the first synthesis to come nearest 24,000 cells per tile
-and 14,000 in the top's own logic, and the choice is recorded in ``runs/``. Each tile
-holds ``ROWS = ENTRIES / 8`` rows (14 at 112), and the figures in this document are
-for 112.
+parameter override. ``ENTRIES`` may be set from 96 to 128 in steps of 8, and it is set
+to 96, the low end of that range. At the planned 112 the block placed 277,059 cells
+without taps (runs tile-r6 and top-r4), a third over the estimate of about 206,000, and
+96 comes nearest that estimate. Each tile holds ``ROWS = ENTRIES / 8`` rows, which is 12,
+and the figures in this document are for 96.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ for 112.
      - value
      - use
    * - ``ENTRIES``, ``TILES``, ``ROWS``
-     - 112, 8, 14
+     - 96, 8, 12
      - scheduler entries, tiles, rows per tile
    * - ``SLOTS``, ``PORTS``
      - 4, 3
@@ -51,7 +51,7 @@ for 112.
      - 128, 6
      - predictor entries, store distance
    * - ``TILE_CHAINS``, ``TOP_CORE_CHAINS``, ``TOP_CFG_CHAINS``
-     - 8, 5, 1
+     - 8, 6, 1
      - scan chains
 
 Names and targets
@@ -160,14 +160,13 @@ Units
 Tile
 ----
 
-``miq_tile`` holds 14 rows and is the hardest unit. Each row has a valid flop, an age row
-over all 112 entries, a dependence row over the 64 store-queue entries, the base tag and
+``miq_tile`` holds 12 rows and is the hardest unit. Each row has a valid flop, an age row
+over all 96 entries, a dependence row over the 64 store-queue entries, the base tag and
 its ready bit, the port, the 48-bit payload and three request flops. Each tile also has
-one grant flop per row and port. That is 241 flops a row, and 3,416 a tile with the grant
-flops. Wakeup tags
-are compared with every row's base tag on all six buses, and a store-address event
-clears its column of the dependence rows. A per-row clock gate (``miq_clock_gate``)
-enables the payload and tag registers only when the row is written.
+one grant flop per row and port. That is 225 flops a row, and 2,736 a tile with the grant
+flops. Wakeup tags are compared with every row's base tag on all six buses, and a
+store-address event clears its column of the dependence rows. A per-row clock gate
+(``miq_clock_gate``) enables the payload and tag registers only when the row is written.
 
 The tile learns its place from the three-bit ``tile_id`` input, tied at the top, and
 numbers its rows ``tile_id * ROWS + row``. Entries are numbered 0 to ``ENTRIES - 1`` the
@@ -180,7 +179,7 @@ Row e's age bit j is 1 when entry j is older than e. The pick on port p is
 
     ``grant[p][e] = req[p][e] & ~|(req_in[p] & age_row[e])``
 
-computed in every tile from the 336 request bits of all tiles, with no register at those
+computed in every tile from the 288 request bits of all tiles, with no register at those
 ports. The rules that keep it exact are these.
 
 * A new row's age bits are all ones, except for its own entry and the entries of
@@ -323,7 +322,7 @@ The interface document gives the cycles.
 
 Scan uses ``SDFH`` flops with synchronous resets, swapped in and stitched by the flow
 after placement. Chains hold at most 450 flops and never mix clock domains. Each tile has
-``TILE_CHAINS`` = 8 chains (3,416 flops, about 427 a chain), and the top has
+``TILE_CHAINS`` = 8 chains (2,736 flops, 342 a chain), and the top has
 ``TOP_CORE_CHAINS`` on ``clk_core`` and one on ``clk_cfg``. The scan ports are declared
 in the RTL with ``scan_out`` tied to 0 until the flow stitches them. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``miq_clock_gate``, with their test enable on ``scan_en``.
@@ -401,7 +400,7 @@ outline as the synthesized area times 1.15, divided by 0.52. An expected 3,550 u
 7,851 um2, so the short side is sqrt(7,851 / 2) = 62.7 um, and we take 126 x 63 um. The
 outline is derived again from the routed tile at RTL freeze.
 
-The tile has 977 pins at ``ENTRIES`` = 112, counted from the port list of ``miq_tile``.
+The tile has 921 pins at ``ENTRIES`` = 96, counted from the port list of ``miq_tile``.
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +412,21 @@ The tile has 977 pins at ``ENTRIES`` = 112, counted from the port list of ``miq_
      - 304
    * - events (wakeup 66, store address 14, flush 11)
      - 91
-   * - ``req_out`` 3 x 14 and ``req_in`` 3 x 112
-     - 378
+   * - ``req_out`` 3 x 12 and ``req_in`` 3 x 96
+     - 324
    * - grants, 3 x (1 + 7 + 48)
      - 168
    * - ``row_valid``
-     - 14
+     - 12
    * - scan (``scan_en``, 8 in, 8 out)
      - 17
    * - ``clk``, ``rst_n``, ``tile_id``
      - 5
    * - total
-     - 977
+     - 921
 
 The 126 um pin edge has 3,500 M3 tracks at 36 nm and 2,625 M5 tracks at 48 nm, so the
-pins take about a sixth of them. Over each column the top's vertical buses (about 950
+pins take about 15% of them. Over each column the top's vertical buses (about 900
 wires) share 1,968 M7 tracks at 64 nm with the M7 power straps.
 
 Die and bumps
@@ -485,9 +484,9 @@ row and become grants in the same cycle.
      - 110
    * - top wire, up to about 450 um on M7 with repeaters
      - 220
-   * - fan-out to 14 rows inside the tile
+   * - fan-out to 12 rows inside the tile
      - 60
-   * - 112-input reduction and grant
+   * - 96-input reduction and grant
      - 130
    * - next state of valid and request
      - 60

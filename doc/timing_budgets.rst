@@ -43,8 +43,8 @@ part                                            ps     side
 =============================================== ====== =====================
 clock to Q and route to the tile pin            110    tile, by 222 (20%)
 top wire, up to 450 um on M7 with repeaters     220    top, 222 to 611
-fan-out to 14 rows inside the tile              60     tile, from 611 (55%)
-112-input reduction and grant                   130    tile
+fan-out to 12 rows inside the tile              60     tile, from 611 (55%)
+96-input reduction and grant                    130    tile
 next state of valid and request                 60     tile
 setup, 30 ps uncertainty, 5% OCV                100    tile
 =============================================== ====== =====================
@@ -62,10 +62,11 @@ tile pins are those of T6 and T7, which face the south band: about 280 um down t
 130 um along the band, so about 410 um in all. At the plan's rate of 220 ps for 450 um, the clock
 to Q, the route out of the band and the wire come to 330 ps, so the top can deliver the bundle
 at 35% (389 ps) only if it drives the eight tiles from repeated trunks rather than one net. We
-first gave it 40%, and the first routed tile then missed setup by 45 ps from ``wr_entry`` through
-the row select (a 7-bit compare that fans out to all 241 state bits of a row) and by 33 ps from
-``wr_tag`` through the same-cycle wakeup match. Those paths can't move out of the tile, because
-the row is written at E2 with the events of that cycle, so the share moved to the tile.
+first gave it 40%, and the first routed tile, at 112 entries, then missed setup by 45 ps from
+``wr_entry`` through the row select (a 7-bit compare that fans out to all 241 state bits of a row
+at that size) and by 33 ps from ``wr_tag`` through the same-cycle wakeup match. Those paths can't
+move out of the tile, because the row is written at E2 with the events of that cycle, so the share
+moved to the tile.
 
 The events (wakeup, store address and flush) are captured at the center band's east and west ends
 and broadcast up and down both columns. The farthest pins are those of T0 and T1, which face the
@@ -79,8 +80,8 @@ row, the OR over the 64 dependence bits, and the request flop.
 
 ``tile_id`` is tied to the instance number at the top and never switches, so it is given a
 nominal 1% (11 ps). Its only path, into the entry number that the tile drives with a grant, is still
-timed from the clock edge. The first layout gave it 10% (111 ps), and that path then missed the
-grant budget by 48 ps, although the pin never changes.
+timed from the clock edge. The first layout, at 112 entries, gave it 10% (111 ps), and that path
+then missed the grant budget by 48 ps, although the pin never changes.
 
 Grants
 ------
@@ -90,7 +91,7 @@ south band captures their OR in the issue flops at E4. The farthest tiles are T0
 face the north band: up to 450 um to the merge, 220 ps. The OR of eight tiles takes two gate levels
 (about 40 ps) and the issue flop's setup, uncertainty and OCV take 100 ps, so the top needs 360 ps.
 We give it 500 ps (45%), and the tile must drive its pins by 611 ps, which covers the grant flop,
-the 14-way payload select and the route to the pin with about 300 ps to spare.
+the 12-way payload select and the route to the pin with about 300 ps to spare.
 
 Occupancy
 ---------

@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 CHECKS_DIR   = $(abspath $(BUILD))/checks
 CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-TILE_BASE    = $(abspath $(BUILD))/miq_tile/results/asap7/miq_tile/base
+# the tile after its ECO once it exists
+TILE_BASE    = $(abspath $(if $(wildcard $(TILE_FINAL)/6_final.odb),$(TILE_FINAL),$(BUILD)/miq_tile/results/asap7/miq_tile/base))
 TOP_BASE     = $(abspath $(BUILD))/miq/results/asap7/miq/base
 
 # The final database of a level, or its placed one while the flow is short of it

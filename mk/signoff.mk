@@ -2,21 +2,28 @@
 
 HANDOFF     = $(BUILD)/handoff
 TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/base
+# The tile that the top takes and sign-off judges is the ECO variant of the routed tile.
+TILE_FINAL  = $(BUILD)/miq_tile/results/asap7/miq_tile/eco
 
-.PHONY: signoff signoff-tile signoff-top own-checks handoff tile-final-check top-final-check
+.PHONY: signoff signoff-tile-parasitics signoff-tile signoff-top own-checks handoff tile-final-check top-final-check
 
-signoff: ## every level to GDS, the signoff command on each, then the own checks (hours)
-	$(MAKE) --no-print-directory tile-views
+signoff: ## every level to GDS, ECO included, the signoff command on each, then the own checks (hours)
+	$(MAKE) --no-print-directory tile-gds
+	$(MAKE) --no-print-directory signoff-tile-parasitics
+	$(MAKE) --no-print-directory tile-eco tile-eco-views
 	$(MAKE) --no-print-directory signoff-tile
-	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory top-gds TILE_VIEWS=$(abspath $(TILE_FINAL))
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-signoff-tile: ## signoff command on the routed tile
-	signoff run signoff/miq_tile.toml -j $(THREADS) --out $(BUILD)/signoff/miq_tile
+signoff-tile-parasitics: ## signoff's extraction of the routed tile before its ECO, which the ECO reads
+	signoff run signoff/miq_tile.toml --only parasitics -j $(THREADS) --out $(BUILD)/signoff/miq_tile_route
 
-signoff-top: ## signoff command on the routed top, after the tile's own run
-	signoff run signoff/miq.toml -j $(THREADS) --out $(BUILD)/signoff/miq
+signoff-tile: ## signoff command on the tile after its ECO
+	signoff run signoff/miq_tile.toml -D tile_results=$(TILE_FINAL) -j $(THREADS) --out $(BUILD)/signoff/miq_tile
+
+signoff-top: ## signoff command on the routed top, with the tile after its ECO
+	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -j $(THREADS) --out $(BUILD)/signoff/miq
 
 own-checks: ## the project's own checks on the final databases
 	@failed=0; \
@@ -26,17 +33,17 @@ own-checks: ## the project's own checks on the final databases
 	exit $$failed
 
 tile-final-check: ## own check: the routed tile against the floorplan, pin, layer and scan targets
-	$(PYTHON) scripts/check_tile_floorplan.py --config flow/miq_tile/config.mk --odb $(TILE_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_tile_floorplan.py --config flow/miq_tile/config.mk --odb $(TILE_FINAL)/6_final.odb
 
 top-final-check: ## own check: the routed top against the floorplan, keep-out, pin-side and layer targets
 	$(PYTHON) scripts/check_top_floorplan.py --odb $(TOP_RESULTS)/6_final.odb
 
 handoff: ## hand-off views in build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 	mkdir -p $(HANDOFF)/miq_tile $(HANDOFF)/miq
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/miq_tile/miq_tile.gds
-	cp $(TILE_RESULTS)/miq_tile.lef $(foreach c,slow fast typical,$(TILE_RESULTS)/miq_tile_$(c).lib) $(HANDOFF)/miq_tile/
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/miq_tile/miq_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/miq_tile/miq_tile.spef
+	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/miq_tile/miq_tile.gds
+	cp $(TILE_FINAL)/miq_tile.lef $(foreach c,slow fast typical,$(TILE_FINAL)/miq_tile_$(c).lib) $(HANDOFF)/miq_tile/
+	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/miq_tile/miq_tile.v
+	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/miq_tile/miq_tile.spef
 	cp constraints/miq_tile.sdc $(HANDOFF)/miq_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/miq/miq.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/miq/miq.v

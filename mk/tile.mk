@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TILE_WORK    = $(abspath $(BUILD))/miq_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/miq_tile/base
-TILE_CORES   = 6
+TILE_CORES   = 8
 
 # The platform overwrites DONT_USE_CELLS from the configuration, so the list
 # goes on the command line. DFFHQx4 has no scan twin.
@@ -69,7 +69,7 @@ tile-report: ## tile: timing, cell count and Vt mix of one stage (TILE_STAGE=3_p
 # ECO on a routed tile: a copy of its final database becomes the variant 'eco', which is
 # repaired against sign-off's parasitics, routed again where it changed, and finished to GDS.
 ECO_START    ?= $(TILE_RESULTS)
-ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_tile/parasitics
+ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_tile_route/parasitics
 ECO_RESULTS   = $(TILE_WORK)/results/asap7/miq_tile/eco
 
 .PHONY: tile-eco tile-eco-views

@@ -17,7 +17,7 @@ $(TILE_PORTS): rtl/miq_tile.sv
 	sed -n '1,/^);/p' $< > $@
 	echo endmodule >> $@
 
-.PHONY: top-synth top-place top-cts top-route top-gds
+.PHONY: top-synth top-place top-cts top-grt top-route top-gds
 
 top-synth: $(TILE_PORTS) ## synthesize the top, tiles as black boxes
 	$(TOP_FLOW) synth
@@ -27,6 +27,9 @@ top-place: $(TILE_PORTS) ## floorplan, tile placement, power grid and placement 
 
 top-cts: $(TILE_PORTS) ## clock tree of the top, balanced to the tiles, with repair
 	$(TOP_FLOW) cts
+
+top-grt: $(TILE_PORTS) ## global route of the top alone (5_1_grt.odb), to judge before detailed routing
+	$(TOP_FLOW) grt
 
 top-route: $(TILE_PORTS) ## global and detailed routing of the top
 	$(TOP_FLOW) route

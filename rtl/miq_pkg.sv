@@ -1,7 +1,7 @@
 package miq_pkg;
 
   // sizing
-  localparam int ENTRIES = 112;
+  localparam int ENTRIES = 96;
   localparam int TILES = 8;
   localparam int ROWS = ENTRIES / TILES;
   localparam int ENTRY_BITS = 7;

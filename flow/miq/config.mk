@@ -53,8 +53,8 @@ export CORE_AREA = 0.972 1.08 287.028 334.8
 export MIQ_KEEPOUT = 65 161 79 175
 export MACRO_PLACEMENT_TCL = $(MIQ_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
-# Rows stop 3.3 um beside a tile, so the 4 um margins at the east and west edges hold none
-# (slivers there trapped cells) and the channel between the columns keeps 5.35 um for repeaters.
+# Rows stop 3.3 um beside a tile, so the channel between the columns keeps 5.35 um for the
+# repeaters of the buses that run north and south.
 export MACRO_ROWS_HALO_X   = 3.3
 export MACRO_ROWS_HALO_Y   = 2
 export IO_CONSTRAINTS      = $(MIQ_FLOW)/pins.tcl

@@ -17,5 +17,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
 # horizontally over few pins; the overflow of top-r4 sat at that crossing.
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
-# Over the tiles M7 holds only straight vertical buses between the bands, no pins and no cells.
-set_global_routing_layer_adjustment M7 0.05
+# The router treats M7 as a transition layer, since a VIA67 landing is 54 nm long on its 64 nm
+# pitch, and halves its capacity over every M6 obstruction to leave room for fat vias. Over a
+# tile no via can land, so that left the buses 3 of the 8 tracks of a 0.57 um gcell, and top-r4
+# overflowed over the north tiles. A negative adjustment raises M7 by three quarters before the
+# halving: 7 tracks over a tile and 15 of the 9 physical ones in a band, where M3 and M5 keep
+# their quarter in hand, so the vertical capacity seen in a band (34) stays below the real one.
+set_global_routing_layer_adjustment M7 -0.75

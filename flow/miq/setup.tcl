@@ -10,8 +10,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 set_wire_rc -clock -layer M5
 
 # Floorplan geometry in um, from the die and the tile outline. The tiles stand in two columns of
-# four around a 12 um channel, the outer pairs 4 um from the inner ones, with 18 um bands at the
-# north and south edges and the center band taking the rest.
+# four around a 12 um channel, the outer pairs 4 um from the inner ones. Every bus that changes
+# column does so in a band, and most of them in the north one (the row writes and the grants of
+# T0 and T1), so the north band is the tallest. The south band holds the merge and the issue
+# registers, and the center band takes the rest.
 proc miq_geometry {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -24,15 +26,16 @@ proc miq_geometry {} {
 
   set channel_columns 12.0
   set channel_pairs 4.0
-  set band_edge 18.0
+  set band_north 30.0
+  set band_south 22.0
 
   # Tile pins land on the top's M3 and M5 tracks, so the columns stand on their common pitch.
   set step 0.144
   set west [expr {round(($die_w - 2 * $tile_w - $channel_columns) / 2 / $step) * $step}]
   set east [expr {floor(($west + $tile_w + $channel_columns) / $step + 1e-6) * $step}]
-  set y0 [expr {$die_h - $band_edge - $tile_h}]
+  set y0 [expr {$die_h - $band_north - $tile_h}]
   set y2 [expr {$y0 - $channel_pairs - $tile_h}]
-  set y6 $band_edge
+  set y6 $band_south
   set y4 [expr {$y6 + $tile_h + $channel_pairs}]
 
   set keepout $::env(MIQ_KEEPOUT)

@@ -33,11 +33,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # The outline is a 2:1 rectangle. Its core, 0.54 um in from every edge so
 # that the outer rails keep their vias and the pins stay clear of the M5
 # stripes, holds the synthesized area with scan flops times 1.15 over 0.52.
-# The first RTL synthesized to 3,695.0 um2 with 3,416 DFFHQNx1, and SDFHx1
-# adds 0.0729 um2 a flop, so 3,944.0 um2 and a core of at least 8,722 um2.
-# Rounded up to whole rows and sites: 133.92 x 66.96 um, core 132.84 x 65.88 um.
-export DIE_AREA       = 0 0 133.92 66.96
-export CORE_AREA      = 0.54 0.54 133.38 66.42
+# At 96 entries the RTL synthesizes to 3,012.9 um2 with 2,736 DFFHQNx1, and
+# SDFHx1 adds 0.0729 um2 a flop, so 3,212.3 um2 and a core of at least 7,104 um2.
+# Rounded up to whole rows and sites: 120.96 x 60.48 um, core 119.88 x 59.40 um.
+export DIE_AREA       = 0 0 120.96 60.48
+export CORE_AREA      = 0.54 0.54 120.42 59.94
 export FOOTPRINT_TCL  = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export PDN_TCL        = $(TILE_FLOW)/pdn.tcl
@@ -48,6 +48,10 @@ export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/scan.tcl
 
 # clock tree
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The builder's own clustering (20 sinks within 50 um) left leaves of tile-r6 at 70.6 ps of
+# slew at TT against the 60 ps limit, so leaves take fewer sinks over a shorter span.
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 25
 export PRE_CTS_TCL            = $(TILE_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_LIB)/post_cts.tcl
@@ -55,10 +59,11 @@ export HOLD_SLACK_MARGIN      = 10
 # The first routed tile lost 37 ps of setup from global route to extraction,
 # on the row write select trees, so repair aims that far beyond zero.
 export SETUP_SLACK_MARGIN     = 40
-# The first routed tile left four scan and write-select nets over the 320 ps slew
-# limit at SS once extracted, so design repair keeps a fifth in hand.
-export SLEW_MARGIN            = 20
-export CAP_MARGIN             = 20
+# Routed tiles left scan, write-select and grant payload nets over the 320 ps slew
+# limit at SS once extracted (40 pins in tile-r6 with a margin of 20%), so design
+# repair keeps a third in hand.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 30
 
 # routing
 export MIN_ROUTING_LAYER = M2
