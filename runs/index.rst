@@ -148,3 +148,13 @@ it. Area is standard-cell area without fill.
      -
      -
      - `top-r4 <top-r4.rst>`_
+   * - tile-r7
+     - tile
+     - GDS, ECO, signoff PASS
+     - +6.0 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 3,385 um2
+     - `tile-r7 <tile-r7.rst>`_

@@ -23,6 +23,7 @@ endif
 # list cut from the RTL by mk/top.mk, as a black box. Once the views exist the Liberty cell stands
 # for it instead, because Yosys refuses a module that is both.
 export ADDITIONAL_LEFS = $(wildcard $(TILE_LEF))
+export ADDITIONAL_GDS  = $(wildcard $(TILE_VIEWS)/6_final.gds)
 export ADDITIONAL_LIBS = $(wildcard $(TILE_LIB_SLOW))
 TILE_RTL = $(if $(ADDITIONAL_LIBS),,$(TILE_PORTS))
 
