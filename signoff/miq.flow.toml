@@ -20,11 +20,8 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins, released through a two-flop synchronizer in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers with the raw pins, which the tester holds during shift"
+# Sign-off does not search the shift mode for crossings, since it only shifts the chains, so the
+# reset bypass of scan_mode needs no entry of its own.
 
 # register port handshake
 [[crossing]]
@@ -44,6 +41,17 @@ scheme = "qualified"
 from = ["u_cfg_port.xfer_pred_en", "u_cfg_port.xfer_decay", "u_cfg_port.xfer_clear_toggle", "u_cfg_port.xfer_restart"]
 modes = ["func"]
 reason = "held stable from before the request rises until the acknowledge falls; the core samples them on its synchronized request"
+
+# register port bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the register map uses bits 15:0; higher bits read 0 (doc/interface.rst, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register map uses bits 15:0; writes to higher bits are ignored (doc/interface.rst, register map)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -57,7 +57,10 @@ export MACRO_PLACE_HALO    = 2 2
 # Rows stop 3.3 um beside a tile, so the channel between the columns keeps 5.35 um for the
 # repeaters of the buses that run north and south.
 export MACRO_ROWS_HALO_X   = 3.3
-export MACRO_ROWS_HALO_Y   = 2
+# Above and below a tile the rows stop 0.3 um beyond the grid's 2 um halo around it. With 2 um
+# the outer rail of the last row fell inside that halo and was left out, and the cells of that
+# row hung on their neighbours' M1 pins (top-r5: 11.7% of static drop on VDD).
+export MACRO_ROWS_HALO_Y   = 2.3
 export IO_CONSTRAINTS      = $(MIQ_FLOW)/pins.tcl
 export FLOW_LIB            = $(MIQ_FLOW_LIB)
 export POST_FLOORPLAN_TCL  = $(MIQ_FLOW)/scan_swap.tcl
@@ -76,7 +79,8 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(MIQ_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MIQ_FLOW_LIB)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# top-r5 missed hold by 4.8 ps at FF once extracted with 10 ps of margin in the flow
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # routing

@@ -24,3 +24,9 @@ set_global_routing_layer_adjustment M6 0.15
 # halving: 7 tracks over a tile and 15 of the 9 physical ones in a band, where M3 and M5 keep
 # their quarter in hand, so the vertical capacity seen in a band (34) stays below the real one.
 set_global_routing_layer_adjustment M7 -0.75
+
+# Design repair after global routing keeps 30% of slew and capacitance in hand. Without it the
+# routed top-r5 had 110 pins over the 320 ps slew limit at SS once extracted (worst 432 ps), all
+# on repair buffers that drive the buses between the bands.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
