@@ -158,3 +158,23 @@ it. Area is standard-cell area without fill.
      - 0
      - 3,385 um2
      - `tile-r7 <tile-r7.rst>`_
+   * - top-r5
+     - top
+     - GDS; signoff without DRC and function checks
+     - -45.0 ps
+     - -1.0 ns
+     - -4.8 ps
+     - 0
+     -
+     - 3,295 um2 of the top's own cells
+     - `top-r5 <top-r5.rst>`_
+   * - top-r6, top-r7
+     - top
+     - clock tree (five leaf settings); top-r7b to global route
+     - -18.0 ps at global route
+     - -33 ps
+     - +10.0 ps
+     - 0
+     -
+     -
+     - `top-r7 <top-r7.rst>`_
