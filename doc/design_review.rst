@@ -128,3 +128,7 @@ These were checked and held: the pick loop (about 680 ps of 1,111), the tile's p
 (977 pins against more than 5,000 M3 and M5 tracks), M7 over a column (about 950 wires),
 scan (8 chains a tile at 3,416 flops), the latency bounds (5 and 4 cycles), reuse of an
 entry after its grant, the resolution bypasses and the 0.6% and 1.8% IR split.
+
+The review was made at the planned 112 entries, and the cases above keep those figures.
+At the 96 entries that were chosen later they become smaller: 921 tile pins, about 900
+wires over a column, 2,736 flops a tile, and a full queue at 88 valid entries in R1.

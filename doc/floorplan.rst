@@ -44,7 +44,10 @@ bumps to every edge. The tile outline comes from the tile's own flow and is 120.
   x = 16.992 um and the east one at 149.904 um, which leaves an 11.952 um channel between them
   and margins of about 17 um at the east and west edges.
 * The outer and inner tiles of a column are 4 um apart. Nothing enters a tile on those facing
-  edges, and the 2 um row halo above and below a tile leaves that channel empty.
+  edges, and the 2.3 um row halo above and below a tile leaves that channel empty. The grid's
+  own halo around a tile is 2 um, and the rows end 0.3 um beyond it so that the outer rail of
+  the last row is drawn. With rows at 2 um that rail fell inside the grid's halo and was left
+  out, and in run top-r5 the cells of those rows saw up to 11.7% of static drop.
 * The north band is 30 um high and the south band 22 um. Every bus that changes column does so
   in a band, and the north band carries most of them, since the row writes and the grants of T0
   and T1 cross there. In run top-r4, with 18 um bands, the global router's overflow lay at that

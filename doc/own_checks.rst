@@ -104,13 +104,16 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` is an OpenSTA session for one corner and one mode, and the
 target runs it four times (SS and FF, ``func`` and ``shift``). It reads the 15 Liberty
-files of the corner (five groups, three Vt flavours), ``layout/final.v`` of both levels
+files of the corner that the platform names (five groups, three Vt flavours; the kit also
+holds a later SIMPLE RVT view at FF, which is left out), ``layout/final.v`` of both levels
 from the signoff command's output, and links ``miq``. Each of ``u_tile0`` to ``u_tile7``
 gets the tile's ``parasitics/CORNER.spef`` with ``-path``, and the top gets its own. The
-SDC of the mode is read with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set, every clock is
-propagated, and the top's SPEF is read again because the SDC sets port loads. The
-session fails when a file is missing, when a tile instance is missing, when any driver
-has no parasitics, when ``clk_core`` does not have the mode's period (1.111 ns in
+SDC of the mode is read with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set and with
+``::clock_tree_built`` set, so that its budgets count from the propagated clocks' mean
+arrival, and the top's SPEF is read again because the SDC sets port loads. The session
+fails when a file is missing, when a tile instance is missing, when a driver whose net has
+a load has no parasitics (drivers of nets without loads, such as the tree's dummy loads and
+unread inputs, have no wire and are only counted), when ``clk_core`` does not have the mode's period (1.111 ns in
 ``func``, 10 ns in ``shift``), or when a slack report can't be parsed. It writes
 ``flat_setup_wns_ns_MODE_CORNER`` and the matching TNS and hold figures to
 ``build/checks/flat_timing/``.
@@ -123,6 +126,12 @@ To see it fail, we left the top's SPEF out of a copy of its output folder:
 .. code-block:: text
 
    FLAT TIMING FAIL: build/checks/bad/flat_top/parasitics/SS.spef is missing
+
+On the first routed top (top-r8) the script stopped on 538 drivers without parasitics,
+all of them on nets without loads (the dummy loads of both trees and the unread
+``cfg_wdata`` bits), then on a second SIMPLE RVT view at FF, and its first slacks counted
+the port budgets from the ideal clock. Those three faults of the script were fixed as
+described above.
 
 Before the top was routed, the script was run on the tile's ``4_cts`` netlist with
 placement parasitics and on the top's floorplan netlist. It failed on 5,357 drivers
@@ -166,9 +175,11 @@ under ``build/signoff/miq`` and ``build/signoff/miq_tile``). For every tile inst
 worst drop of the top at that instance's supply pins and adds the tile's own worst drop, scales the
 sum from the virus's power to 1.25 times it (a static drop is linear in the current), and compares
 it with 3% of the 0.77 V supply at the fast corner. It fails when a map is missing or can't be read,
-or when it finds other than eight tile instances in the top's map.
+or when it finds other than eight tile instances (``u_tile0`` to ``u_tile7``) in the top's map.
 
 It was seen to fail on ``tests/cases/ir_bad``, hand-made maps in which ``u_tile3`` sits 20 mV down
-at the top (3.72% after scaling), and to pass on ``tests/cases/ir_good``. It has not run on the
-design, because the top is not routed, and how signoff's map names a macro's supply pins has not
-been seen yet.
+at the top (3.72% after scaling), and to pass on ``tests/cases/ir_good``. On the routed top
+(top-r8) signoff's map names each tile by its instance, at one point per rail, and also lists
+cells whose names begin with a tile's (``u_tile7_53``); the first run counted those as tiles
+and failed, so the instances are now matched as ``u_tile[0-7]``. It then passed, with at most
+1.12% on VDD (``u_tile2``) and 0.94% on VSS (``u_tile3``).

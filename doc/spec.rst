@@ -298,7 +298,9 @@ Clocks, resets and test
 
 ``clk_core`` enters at the west end of the center band and drives one balanced trunk to
 the eight tile clock pins and the bands' registers. Each tile builds its own tree, and
-the top balances against the tiles' insertion delay. ``clk_cfg`` enters on the west edge
+the top balances against the tiles' insertion delay. The top's register leaves take at most
+12 sinks within 30 um, which keeps the registers on port paths nearest the 55.6 ps around
+their mean that sign-off allows (run top-r7 compares the settings). ``clk_cfg`` enters on the west edge
 beside the register port and clocks only its flops and the ``clk_cfg`` side of the
 crossing.
 

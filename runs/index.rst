@@ -178,3 +178,13 @@ it. Area is standard-cell area without fill.
      -
      -
      - `top-r7 <top-r7.rst>`_
+   * - top-r8
+     - top
+     - GDS; signoff without DRC and function checks
+     - -75.1 ps
+     - -0.46 ns
+     - +2.3 ps
+     - 0
+     - not finished
+     - 3,395 um2 of the top's own cells
+     - `top-r8 <top-r8.rst>`_

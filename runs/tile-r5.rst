@@ -1,5 +1,5 @@
 Run tile-r5: the current RTL with the input buffers at their pins, sized by load
-===============================================================================
+================================================================================
 
 tile-r5 is the first tile from the current RTL (a row drops a grant at the edge at which its flush
 kill lands; see the specification's grant merge). It kept tile-r4's settings (row writes at 35%,

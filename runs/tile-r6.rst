@@ -1,5 +1,5 @@
 Run tile-r6: input buffers left to placement, then the threshold-voltage ECO
-===========================================================================
+============================================================================
 
 tile-r6 started from tile-r5's floorplan (same RTL, synthesis and settings) at global placement,
 with the input buffers left where timing-driven placement puts them (the committed default), and

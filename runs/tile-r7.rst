@@ -1,5 +1,5 @@
 Run tile-r7: 96 entries, signed off
-==================================
+===================================
 
 tile-r7 is the first tile at ``ENTRIES`` = 96 (12 rows), set to bring the placed cell count near
 the estimate (runs tile-r6 and top-r4 placed 277,059 cells at 112). Synthesis gave 23,277 cells
@@ -40,6 +40,14 @@ FF, DRC 0 over the deck, LVS, gate-level simulation, equivalence and mutants pas
    PASS  electrical   14 of 14 items passed
    SIGNOFF PASS miq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
    goals, faults, record
+
+Static drop on VDD and VSS at the virus's power (``make ir-maps``):
+
+.. image:: img/tile_r7_ir_vdd.png
+   :width: 300
+
+.. image:: img/tile_r7_ir_vss.png
+   :width: 300
 
 Diagnosis
 ---------

@@ -1,5 +1,5 @@
 Run top-r5: the first routed top
-===============================
+================================
 
 top-r5 is the first top at 96 entries. It took the early views of tile-r7 (timing from the tile's
 clock-tree database, the floorplan's abstract) and the new band heights (north 30 um, south 22 um,

@@ -24,6 +24,26 @@ top-r7d   12 within 30 um, buffers every 30 um        418 to 633   476          
 ``-balance_levels`` changed nothing, since the top has no clock gates on the register tree. The
 smallest leaves spread the registers wider again, and buffers along the trunk made it worse. Only
 top-r7b comes near the limit (-48 and +58 ps around its mean). It went on to global route with no
-overflow, -18.0 ps at two endpoints and +10.0 ps of hold after repair. Its detailed route was
-stopped after top-r5's sign-off, which showed the rows beside the tiles without their outer rail,
-a fault of the floorplan that needs a new run from the start (top-r8).
+overflow, -18.0 ps at two endpoints and +10.0 ps of hold after repair, and was routed at 8
+threads in 70 minutes (16,113 violations after the first pass, 0 after the 7th).
+
+Its sign-off checks (DRC and the record left out) give the state of the top before the last
+changes of the flow, which it does not have: rows clear of the grid's halo, design repair with
+margins at global route, and 20 ps of hold margin.
+
+=================== ==================================================================
+check               top-r7b
+=================== ==================================================================
+slack, setup SS     -67.0 ps, ``u_events.ev_flush_rob_id[7]`` to ``u_tile6``, 23 of 10,252
+                    endpoints, TNS -0.48 ns
+slack, hold FF      -10.5 ps, 16 scan-shift endpoints in the center band
+clocks, port skew   61.9 ps at SS against 55.6, 19 of 602 port registers; TT and FF pass
+electrical          124 pins over 320 ps of slew at SS (worst 434 ps), one over its
+                    capacitance
+ir                  15.0% on VDD and 12.0% on VSS (limit 1.8), in the rows beside the tiles
+structure, lvs,     pass
+crossings, macros
+=================== ==================================================================
+
+.. image:: img/top_r7b.png
+   :width: 480

@@ -33,11 +33,17 @@ foreach path [concat $tile_netlist $tile_spef $top_netlist $top_spef $::env(FLAT
     }
 }
 
-# libraries of the corner, all three Vt flavours
-set libraries [lsort [glob -nocomplain \
-    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*]]
-if {[llength $libraries] != 15} {
-    fail "found [llength $libraries] Liberty files for $corner, expected 15"
+# libraries of the corner, all three Vt flavours, the dated files that the platform names (the
+# kit also holds a later SIMPLE RVT view at FF, which the platform's lists leave out)
+set libraries {}
+foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
+    foreach vt {RVT LVT SLVT} {
+        set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}$suffix
+        if {![file readable $library]} {
+            fail "$library is missing"
+        }
+        lappend libraries $library
+    }
 }
 foreach library $libraries {
     read_liberty $library
@@ -60,6 +66,9 @@ foreach tile $tiles {
 }
 read_spef $top_spef
 
+# The SDC's budgets count from the mean clock arrival, which the tree gives only once the clocks
+# are propagated; without this they counted from the ideal clock.
+set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
@@ -85,10 +94,54 @@ sta::with_output_to_variable text { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     fail "parasitic annotation report not understood: $text"
 }
+# A driver whose net has no load has no wire to extract (dummy clock loads, unread inputs), so
+# only drivers with loads count. A listed name that can't be found fails the check.
+proc load_count {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        fail "unannotated driver $name not found"
+    }
+    if {$net eq ""} {
+        return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $loads] + [llength $outputs]}]
+}
 if {$unannotated > 0} {
     sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    puts [join [lrange [split $text "\n"] 0 12] "\n"]
-    fail "$unannotated drivers have no parasitics"
+    set listed {}
+    set listing 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set listing 1
+            continue
+        }
+        if {[regexp {^Found \d+ partially} $line]} {
+            break
+        }
+        if {$listing && [string trim $line] ne ""} {
+            lappend listed [string trim $line]
+        }
+    }
+    if {[llength $listed] != $unannotated} {
+        fail "listed [llength $listed] unannotated drivers, the report counts $unannotated"
+    }
+    set loaded {}
+    foreach name $listed {
+        if {[load_count $name] > 0} {
+            lappend loaded $name
+        }
+    }
+    puts "FIGURE flat_unannotated_drivers_without_load [expr {$unannotated - [llength $loaded]}]"
+    if {[llength $loaded] > 0} {
+        puts [join [lrange $loaded 0 12] "\n"]
+        fail "[llength $loaded] drivers with loads have no parasitics"
+    }
 }
 
 # setup and hold

@@ -36,7 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-ir", required=True, help="the top's ir folder from signoff")
     parser.add_argument("--tile-ir", required=True, help="the tile's ir folder from signoff")
-    parser.add_argument("--instances", default="u_tile*")
+    parser.add_argument("--instances", default="u_tile[0-7]", help="the tile instances, not the cells named after them")
     parser.add_argument("--count", type=int, default=8, help="tile instances that must be found")
     parser.add_argument("--volts", type=float, default=0.77, help="supply at the fast corner")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the virus's")

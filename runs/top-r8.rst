@@ -1,0 +1,81 @@
+Run top-r8: the committed top flow, routed and checked
+======================================================
+
+top-r8 is the top as the committed flow builds it, from synthesis with the final views of tile-r7
+after its ECO. It carries the fixes that top-r5 and top-r7 called for: rows that stop 2.3 um
+from a tile (clear of the grid's 2 um halo), register leaves of at most 12 sinks within 30 um,
+design repair with 30% of slew and capacitance in hand after global route, and 20 ps of hold
+margin. It ran at 10 threads to global route and at 12 threads in detailed routing. The first
+detailed route was stopped after four minutes by mistake and was started again from the same
+global-route database.
+
+.. image:: img/top_r8.png
+   :width: 480
+
+The routed top of top-r8, M2 to M7 (M7 violet); the white square is the thermal keep-out.
+
+Figures
+-------
+
+============================== ============================== ====================================
+stage                          setup SS / hold FF             note
+============================== ============================== ====================================
+3_place                        .                              floorplan check passes; chains
+                                                              5 x 383, 1 x 380, 1 x 59
+4_cts, after repair (flow)     -45.8 ps, TNS -174 ps / +20.0  3,412 hold buffers
+5_1_grt, after repair (flow)   -82.7 ps, TNS -372 ps / +20.0  no overflow; ``u_tile6/wr_tag[4]``
+5_2_route                      .                              16,032 violations after the first
+                                                              pass, 0 after the 7th; 49.7 minutes
+                                                              at 12 threads, 23.8 GB
+signoff                        -75.1 ps / +2.3 ps             setup: 17 endpoints, TNS -0.46 ns
+============================== ============================== ====================================
+
+Sign-off was run with the checks that take minutes (``--only``, leaving out DRC and the
+function checks, which pass in CI on the same RTL), so it is no sign-off run. DRC was started in
+a run of its own.
+
+=================== ==================================================== =====================
+check               top-r8                                               top-r5
+=================== ==================================================== =====================
+slack, setup SS     -75.1 ps, ``u_alloc.wr_tag[4]`` to ``u_tile0``,       -45.0 ps
+                    17 endpoints; output ``iss_valid[2]`` -2.9 ps
+slack, hold FF      +2.3 ps                                              -4.8 ps
+clocks              port-register skew 94.1 ps at SS (limit 55.6, 42 of   120 ps
+                    602 registers); clock-pin slew 147.7 ps at TT at one
+                    register (``u_alloc.in_accept[1]``)
+electrical          54 pins over 320 ps at SS (worst 385 ps)              110 pins
+ir                  1.25% on VDD, 1.29% on VSS (limit 1.8)                11.7%, 10.1%
+power               86.2 mW at FF on the virus, whole block
+other checks        pass: structure, crossings, lvs, macros, equiv,
+                    gatesim, grid, routing, placement, antenna, sdc
+=================== ==================================================== =====================
+
+The project's own checks on this run and tile-r7: the scan shift simulation passes (71 chains,
+24,242 scan flops), the drop at each tile instance is at most 1.12% on VDD (``u_tile2``) and
+0.94% on VSS (``u_tile3``) at 1.25 times the virus power against 3%, the SLVT share of the
+whole block is 23.54% of 220,274 cells, and the floorplan check of the routed top passes.
+
+The static drop on VDD and VSS at the virus's power (``make ir-maps`` from signoff's maps; the
+tiles are blank, since the top's map holds one point a rail for each):
+
+.. image:: img/top_r8_ir_vdd.png
+   :width: 300
+
+.. image:: img/top_r8_ir_vss.png
+   :width: 300
+
+Diagnosis
+---------
+
+The drop is fixed: with the outer rails of the rows beside the tiles in place, the worst point
+is at the channel between the columns (146.1, 181.7) um. Hold passes with the larger margin.
+
+Setup misses on the row-write bundle from the north band to the tiles. Its launch registers
+sit on the latest register leaves (up to 503 ps against a mean of 409), and the same registers
+set the port-register skew, since the row writes are also port paths from dispatch. The leaves
+that gave 61.9 ps of skew on top-r7b's placement gave 94.1 ps on this one, so the setting alone
+does not hold the spread. The next steps are a tree that is balanced for the port registers
+(their own leaves, built after the rest), a larger share of the period for the row writes on the
+top's side of the tile pins, and repeaters for the bundle in the center band.
+
+The one clock pin with 147.7 ps of slew at TT was not diagnosed in this run.

@@ -8,17 +8,18 @@ one older store until that store's address resolves. The block is built on ASAP7
 eight identical hardened row tiles (`miq_tile`, 12 rows each) and a top (`miq`) that holds
 allocation, the predictor, event capture, the grant merge and the register port.
 
-<img src="runs/img/tile_r7.png" width="480" alt="routed row tile, metals M2 to M6">
+<img src="runs/img/top_r8.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
 
-The routed row tile of run tile-r7 after its ECO (M2 grey, M3 blue, M4 green, M5 orange, M6 red).
-Its 921 signal pins are on the south edge.
+The routed top of run top-r8 with its eight tiles (M2 to M7, M7 violet). The buses between the
+bands cross the tiles on M7, and the white square is the thermal keep-out.
 
 **Status: not signed off.** The row tile is signed off: run tile-r7 after its threshold-voltage
-ECO gives `SIGNOFF PASS miq_tile` with every check run. The top is routed (run top-r5, 0 DRC
-violations in the router) but misses sign-off's setup, hold, port-register skew, slew and drop
-checks; the causes are found and their fixes are in the flow, and run top-r8 with them is in
-progress (see `signoff/pending`). `ENTRIES` is 96, the low end of its range, which brings the
-tile to 24,154 placed cells against the estimate of 24,000.
+ECO gives `SIGNOFF PASS miq_tile` with every check run. The top is routed with no router
+violations (run top-r8) and passes its drop, hold, structure, crossing, LVS, equivalence and
+gate-level checks, but misses setup by 75 ps on the row-write bundle, the port-register skew
+(94 ps against 55.6) and slew at 54 pins, and its DRC had not finished; every open item is in
+`signoff/pending` with its cause. `ENTRIES` is 96, the low end of its range: the block places
+220,274 cells (8 x 24,154 in the tiles, 27,042 in the top) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -29,21 +30,24 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +6.0 ps | tile-r7 with ECO, signoff |
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.5 ps | tile-r7 with ECO, signoff |
-| `clk_core` setup at SS, top | as above | -45.0 ps at 59 endpoints, from a tile's `row_valid` to `u_alloc.ready_q` | top-r5, signoff without DRC |
-| `clk_core` hold at FF, top | as above | -4.8 ps at 15 scan-shift endpoints | top-r5, signoff without DRC |
+| `clk_core` setup at SS, top | as above | -75.1 ps at 17 endpoints, `u_alloc.wr_tag[4]` to `u_tile0` | top-r8, signoff without DRC |
+| `clk_core` hold at FF, top | as above | +2.3 ps | top-r8, signoff without DRC |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | tile outline and utilization | 2:1 at 52% | 120.96 x 60.48 um, 47.9% (3,385.1 um2 of cells in a core of 7,120.9) | tile-r7 with ECO, signoff |
-| channels between tiles | at most 12 um | 11.95 um between columns, 4 um between rows | top-r5 floorplan |
-| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r7, top-r5, signoff routing |
-| SLVT share | at most 32% of cells | 25.12% of the tile | tile-r7 with ECO |
-| IR drop at 1.25 x virus power, per rail and tile instance | 3% | top's own drop 11.7% VDD, 10.1% VSS in the rows beside the tiles (limit of the top's share 1.8%) | top-r5, signoff ir |
-| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59 | tile-r7, top-r8 placement |
-| cells | about 206,000 placed in all | tile 24,154 placed (8 x 193,232) | tile-r7 with ECO, signoff |
+| channels between tiles | at most 12 um | 11.95 um between columns, 4 um between rows | top-r8, floorplan check |
+| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r7, top-r8, signoff routing |
+| SLVT share | at most 32% of cells | 25.12% of the tile, 23.54% of the whole block | tile-r7 with ECO, top-r8, `make vt-share` |
+| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.12% VDD (`u_tile2`), 0.94% VSS (`u_tile3`) | top-r8 and tile-r7, `make ir-per-instance` |
+| top's own IR drop at virus power | 1.8% (the top's share) | 1.25% VDD, 1.29% VSS | top-r8, signoff ir |
+| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 | tile-r7, top-r8, `make scan-sim-top` |
+| cells | about 206,000 placed in all | 220,274 (8 x 24,154 in the tiles, 27,042 in the top) | tile-r7, top-r8, signoff size |
 | tile IR drop at virus power | 0.6% (the tile's share) | 0.35% VDD, 0.27% VSS | tile-r7 with ECO, signoff ir |
-| virus power | reported | tile 8.43 mW, whole block 86.3 mW at FF | tile-r7, top-r5 signoff power |
+| virus power | reported | tile 8.43 mW, whole block 86.2 mW at FF | tile-r7, top-r8 signoff power |
 | DRC and LVS, tile | no class beyond a stock block's | 0 markers, LVS pass | tile-r7 with ECO, signoff |
 | clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 38.3 ps, 32.7 ps | tile-r7 with ECO, signoff |
+| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 147.7 ps at one register, 94.1 ps | top-r8, signoff clocks |
+| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC not finished | top-r8, signoff |
 
 ## Building
 
@@ -78,4 +82,5 @@ decided something. Open items are in `signoff/pending`.
 The figures above come from the runs named in the table, whose records are in `runs/`, and
 stand at the commit that carries this README. The tile's figures are those of run tile-r7 after
 `make tile-eco` (`runs/signoff.csv` holds that run's record); the top's come from the sign-off
-checks run on top-r5 with the final tile views, DRC and the function checks left out.
+checks run on top-r8 with the final tile views, DRC and the function checks left out, and from
+the project's own checks on the same databases.
