@@ -42,7 +42,7 @@ scan-sim-top: ## own check: shift a pattern through every chain of the top, tile
 FLAT_TILE      ?= $(BUILD)/signoff/miq_tile
 FLAT_TOP       ?= $(BUILD)/signoff/miq
 FLAT_SDC_func  ?= constraints/miq_func.sdc
-FLAT_SDC_shift ?= constraints/miq_func.sdc
+FLAT_SDC_shift ?= constraints/miq_shift.sdc
 
 flat-timing: ## own check: setup and hold of the top with its eight tiles, flat, SS and FF, func and shift
 	@mkdir -p $(CHECKS_DIR)/flat_timing; \

@@ -185,6 +185,6 @@ it. Area is standard-cell area without fill.
      - -0.46 ns
      - +2.3 ps
      - 0
-     - not finished
+     - 1 (M9 width, 198 of 986 windows)
      - 3,395 um2 of the top's own cells
      - `top-r8 <top-r8.rst>`_

@@ -31,8 +31,18 @@ signoff                        -75.1 ps / +2.3 ps             setup: 17 endpoint
 ============================== ============================== ====================================
 
 Sign-off was run with the checks that take minutes (``--only``, leaving out DRC and the
-function checks, which pass in CI on the same RTL), so it is no sign-off run. DRC was started in
-a run of its own.
+function checks, which pass in CI on the same RTL), so it is no sign-off run. DRC ran on its
+own at 13 threads in 21 minutes, on 198 of the die's 986 windows (the sample that sign-off draws),
+and found one marker outside the classes that stock blocks break:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1266 s
+           fail rule/M9.W.5: 1 of 'Max. width of M9 : 2000nm' at (69.00, 168.00) in miq
+
+That is the VDD strap through the thermal keep-out, which ``flow/miq/pdn_keepout.tcl`` widens
+to 5 um because the bump under the keep-out is left out. It needs parallel straps of at most
+2 um instead.
 
 =================== ==================================================== =====================
 check               top-r8                                               top-r5
@@ -49,6 +59,12 @@ power               86.2 mW at FF on the virus, whole block
 other checks        pass: structure, crossings, lvs, macros, equiv,
                     gatesim, grid, routing, placement, antenna, sdc
 =================== ==================================================== =====================
+
+Flat timing (``make flat-timing``, both netlists with their SPEF) fails: at SS in ``func``
+setup is -54.2 ps (the ``iss_valid`` outputs, whose budget in a flat session counts from a mean
+over the tiles' registers too, and the row writes into the tiles' ready flops at -46.5 ps) and
+hold -2.0 ps; at FF setup is +166.8 ps and hold -33.1 ps inside the tiles, which the tile's
+Liberty view hides, since the views were written from an SDC with a driving cell on the clock.
 
 The project's own checks on this run and tile-r7: the scan shift simulation passes (71 chains,
 24,242 scan flops), the drop at each tile instance is at most 1.12% on VDD (``u_tile2``) and

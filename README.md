@@ -17,8 +17,9 @@ bands cross the tiles on M7, and the white square is the thermal keep-out.
 ECO gives `SIGNOFF PASS miq_tile` with every check run. The top is routed with no router
 violations (run top-r8) and passes its drop, hold, structure, crossing, LVS, equivalence and
 gate-level checks, but misses setup by 75 ps on the row-write bundle, the port-register skew
-(94 ps against 55.6) and slew at 54 pins, and its DRC had not finished; every open item is in
-`signoff/pending` with its cause. `ENTRIES` is 96, the low end of its range: the block places
+(94 ps against 55.6), slew at 54 pins, one DRC rule (the widened M9 strap at the keep-out) and
+flat hold inside the tiles at FF (-33 ps); every open item is in `signoff/pending` with its
+cause. `ENTRIES` is 96, the low end of its range: the block places
 220,274 cells (8 x 24,154 in the tiles, 27,042 in the top) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
@@ -47,7 +48,7 @@ changes need a reason from a report, a review or a failing test.
 | DRC and LVS, tile | no class beyond a stock block's | 0 markers, LVS pass | tile-r7 with ECO, signoff |
 | clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 38.3 ps, 32.7 ps | tile-r7 with ECO, signoff |
 | clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 147.7 ps at one register, 94.1 ps | top-r8, signoff clocks |
-| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC not finished | top-r8, signoff |
+| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC one marker (M9 wider than 2 um at the keep-out strap) on 198 of 986 windows | top-r8, signoff |
 
 ## Building
 
