@@ -65,6 +65,7 @@ setup is -54.2 ps (the ``iss_valid`` outputs, whose budget in a flat session cou
 over the tiles' registers too, and the row writes into the tiles' ready flops at -46.5 ps) and
 hold -2.0 ps; at FF setup is +166.8 ps and hold -33.1 ps inside the tiles, which the tile's
 Liberty view hides, since the views were written from an SDC with a driving cell on the clock.
+In ``shift`` setup passes (+5.29 ns at SS) and hold misses by 1.6 ps at SS and 31.8 ps at FF.
 
 The project's own checks on this run and tile-r7: the scan shift simulation passes (71 chains,
 24,242 scan flops), the drop at each tile instance is at most 1.12% on VDD (``u_tile2``) and
