@@ -96,3 +96,13 @@ does not hold the spread. The next steps are a tree that is balanced for the por
 top's side of the tile pins, and repeaters for the bundle in the center band.
 
 The one clock pin with 147.7 ps of slew at TT was not diagnosed in this run.
+
+A whole ``signoff run --record`` of top-r8 followed (26 checks, runs/signoff.csv): 25 pass, and
+drc, slack, clocks and electrical stay open with the figures above. Its only failure was the
+pending row for the record itself, which was then removed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL miq (not signed off): 25 passed; failed: record; open: drc, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults
+

@@ -15,7 +15,7 @@ bands cross the tiles on M7, and the white square is the thermal keep-out.
 
 **Status: not signed off.** The row tile is signed off: run tile-r7 after its threshold-voltage
 ECO gives `SIGNOFF PASS miq_tile` with every check run. The top is routed with no router
-violations (run top-r8) and passes its drop, hold, structure, crossing, LVS, equivalence and
+violations (run top-r8), and a whole `signoff run` of it passes 25 checks, among them its drop, hold, structure, crossing, LVS, equivalence and
 gate-level checks, but misses setup by 75 ps on the row-write bundle, the port-register skew
 (94 ps against 55.6), slew at 54 pins, one DRC rule (the widened M9 strap at the keep-out) and
 flat hold inside the tiles at FF (-33 ps); every open item is in `signoff/pending` with its
