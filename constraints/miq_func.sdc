@@ -38,8 +38,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the top's registers.
-set core [at_mean_arrival clk_core]
-set cfg [at_mean_arrival clk_cfg]
+# A flat session with the tiles' netlists (scripts/flat_timing.tcl) names in ::flat_reference the
+# register that the top's own session chose, since its mean would take in the tiles' registers.
+if {[info exists ::flat_reference]} {
+    set core [list -clock clk_core -reference_pin [get_pins [dict get $::flat_reference clk_core]]]
+    set cfg [list -clock clk_cfg -reference_pin [get_pins [dict get $::flat_reference clk_cfg]]]
+} else {
+    set core [at_mean_arrival clk_core]
+    set cfg [at_mean_arrival clk_cfg]
+}
 
 # dispatch
 set_input_delay {*}$core -max 400 [get_ports {disp_valid* disp_payload* disp_base_* disp_port* disp_pc*}]

@@ -6,7 +6,8 @@ CHECKS_DIR   = $(abspath $(BUILD))/checks
 CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # the tile after its ECO once it exists
 TILE_BASE    = $(abspath $(if $(wildcard $(TILE_FINAL)/6_final.odb),$(TILE_FINAL),$(BUILD)/miq_tile/results/asap7/miq_tile/base))
-TOP_BASE     = $(abspath $(BUILD))/miq/results/asap7/miq/base
+# the top after its ECO once it exists
+TOP_BASE     = $(abspath $(if $(wildcard $(TOP_RESULTS)/6_final.odb),$(TOP_RESULTS),$(BUILD)/miq/results/asap7/miq/base))
 
 # The final database of a level, or its placed one while the flow is short of it
 level_odb = $(or $(wildcard $(1)/6_final.odb),$(1)/3_place.odb)

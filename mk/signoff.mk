@@ -1,11 +1,12 @@
 # Whole sign-off from a clean checkout, and the hand-off views
 
 HANDOFF     = $(BUILD)/handoff
-TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/base
+# The top that sign-off judges is the ECO variant of the routed top.
+TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/eco
 # The tile that the top takes and sign-off judges is the ECO variant of the routed tile.
 TILE_FINAL  = $(BUILD)/miq_tile/results/asap7/miq_tile/eco
 
-.PHONY: signoff signoff-tile-parasitics signoff-tile signoff-top own-checks handoff tile-final-check top-final-check
+.PHONY: signoff signoff-tile-parasitics signoff-tile signoff-top-parasitics signoff-top own-checks handoff tile-final-check top-final-check
 
 signoff: ## every level to GDS, ECO included, the signoff command on each, then the own checks (hours)
 	$(MAKE) --no-print-directory tile-gds
@@ -13,6 +14,8 @@ signoff: ## every level to GDS, ECO included, the signoff command on each, then 
 	$(MAKE) --no-print-directory tile-eco tile-eco-views
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory top-gds TILE_VIEWS=$(abspath $(TILE_FINAL))
+	$(MAKE) --no-print-directory signoff-top-parasitics
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
@@ -22,8 +25,11 @@ signoff-tile-parasitics: ## signoff's extraction of the routed tile before its E
 signoff-tile: ## signoff command on the tile after its ECO
 	signoff run signoff/miq_tile.toml -D tile_results=$(TILE_FINAL) -j $(THREADS) --out $(BUILD)/signoff/miq_tile
 
-signoff-top: ## signoff command on the routed top, with the tile after its ECO
-	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -j $(THREADS) --out $(BUILD)/signoff/miq
+signoff-top-parasitics: ## signoff's extraction of the routed top before its ECO, which the ECO reads
+	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/miq_route
+
+signoff-top: ## signoff command on the top after its ECO, with the tile after its ECO
+	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -D top_results=$(TOP_RESULTS) -j $(THREADS) --out $(BUILD)/signoff/miq
 
 own-checks: ## the project's own checks on the final databases
 	@failed=0; \

@@ -78,7 +78,7 @@ tile-eco: ## tile: threshold-voltage ECO for setup and slew on the routed tile (
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_START)/1_2_yosys.v $(ECO_RESULTS)/
 	cp constraints/miq_tile.sdc $(ECO_RESULTS)/eco_input.sdc
-	$(TILE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/miq_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(TILE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow fast typical"
 	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

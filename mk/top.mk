@@ -51,3 +51,22 @@ top-check: ## top: hold the placed top and its flow settings to the floorplan ta
 top-congestion: ## top: global route of a placed stage for its congestion (TOP_STAGE=3_place), database unchanged
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion_$(TOP_STAGE) STAGE=$(TOP_STAGE) STAGE_SDC=$(TOP_STAGE).sdc
+
+# ECO on the routed top, as on the tile: a copy of its final database becomes the variant 'eco',
+# whose cells change threshold voltage against sign-off's parasitics (flow/lib/vt_eco.tcl: setup
+# at SS, slew of data pins and of the registers' clock pins, hold at FF kept), finished to GDS.
+# The typical corner, which the clock-pin slew is judged at, takes the tile's typical view.
+TOP_ECO_START    ?= $(abspath $(BUILD))/miq/results/asap7/miq/base
+TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_route/parasitics
+TOP_ECO_RESULTS   = $(abspath $(BUILD))/miq/results/asap7/miq/eco
+TOP_TILE_VIEWS   ?= $(abspath $(BUILD))/miq_tile/results/asap7/miq_tile/eco
+
+.PHONY: top-eco
+top-eco: $(TILE_PORTS) ## top: threshold-voltage ECO for setup and slew on the routed top (TOP_ECO_START), finished to GDS in the variant 'eco'
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_ECO_START)/6_final.odb $(TOP_ECO_START)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	cp constraints/miq_func.sdc $(TOP_ECO_RESULTS)/eco_input.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF_DIR)) CORNERS="slow fast typical" \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib'
+	$(TOP_FLOW) FLOW_VARIANT=eco TILE_VIEWS=$(TOP_TILE_VIEWS) do-6_report do-gds

@@ -1,7 +1,7 @@
 Run tile-eco1: ECO on the routed tile-r1
 ========================================
 
-The ECO stage (``make tile-eco``, ``flow/miq_tile/eco.tcl``) was run on the routed database of
+The ECO stage (``make tile-eco``, ``flow/miq_tile/eco.tcl``, now ``flow/lib/vt_eco.tcl``) was run on the routed database of
 tile-r1 against the parasitics that signoff had extracted from it, with the current constraints.
 It keeps every standing cell in place, repairs slew and setup, legalizes only the new and resized
 cells, and routes the touched nets again.

@@ -4,7 +4,7 @@ Run tile-r6: input buffers left to placement, then the threshold-voltage ECO
 tile-r6 started from tile-r5's floorplan (same RTL, synthesis and settings) at global placement,
 with the input buffers left where timing-driven placement puts them (the committed default), and
 ran to GDS at 4 threads to global route and 8 threads from detailed routing on. The ECO stage
-(``make tile-eco``, ``flow/miq_tile/eco.tcl``) then swapped threshold voltages on the routed
+(``make tile-eco``, ``flow/miq_tile/eco.tcl``, now ``flow/lib/vt_eco.tcl``) then swapped threshold voltages on the routed
 database against sign-off's parasitics, and ``signoff run --record`` judged the result; its
 figures are in runs/signoff.csv.
 

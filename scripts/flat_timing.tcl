@@ -72,6 +72,32 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
+# The top's budgets count from the register nearest the mean arrival over the top's registers.
+# Here the mean would take in the tiles' registers too (top-r8: their latency moved the reference
+# and the iss_valid outputs missed by 54 ps here while the top's session passed them), so the
+# SDC takes the register that the top's sign-off session chose at this mode and corner.
+set facts $::env(FLAT_TOP)/timing/$mode/$corner/sta.tsv
+if {![file readable $facts]} {
+    fail "$facts is missing: the top's sign-off timing at $mode $corner has not run"
+}
+set ::flat_reference {}
+set stream [open $facts]
+while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference"} {
+        dict set ::flat_reference [lindex $fields 1] [string map {[ \\[ ] \\]} [lindex $fields 2]]
+    }
+}
+close $stream
+foreach clock {clk_core clk_cfg} {
+    if {![dict exists $::flat_reference $clock]} {
+        fail "$facts names no reference register for $clock"
+    }
+    if {[llength [get_pins -quiet [dict get $::flat_reference $clock]]] != 1} {
+        fail "reference register [dict get $::flat_reference $clock] of $clock is not in the flat netlist"
+    }
+    puts "FIGURE flat_reference_$clock [dict get $::flat_reference $clock]"
+}
 foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }

@@ -78,7 +78,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(MIQ_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(MIQ_FLOW_LIB)/post_cts.tcl
+# balances the port registers' latency (flow/miq/clock_balance.tcl), then sets the port budgets
+# against the tree and repairs timing
+export POST_CTS_TCL           = $(MIQ_FLOW)/post_cts.tcl
 # top-r5 missed hold by 4.8 ps at FF once extracted with 10 ps of margin in the flow
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0

@@ -25,8 +25,14 @@ set_global_routing_layer_adjustment M6 0.15
 # their quarter in hand, so the vertical capacity seen in a band (34) stays below the real one.
 set_global_routing_layer_adjustment M7 -0.75
 
-# Design repair after global routing keeps 30% of slew and capacitance in hand. Without it the
-# routed top-r5 had 110 pins over the 320 ps slew limit at SS once extracted (worst 432 ps), all
-# on repair buffers that drive the buses between the bands.
-set ::env(SLEW_MARGIN) 30
+# Design repair after global routing keeps half of the slew limit and 30% of capacitance in
+# hand. Without a margin the routed top-r5 had 110 pins over the 320 ps slew limit at SS once
+# extracted (worst 432 ps), all on repair buffers that drive the buses between the bands; with
+# 30% top-r8 still had 54 (worst 385 ps, a BUFx3 driving 85 fF of M7 to four tiles of a column),
+# since over a tile the buses find no site for a repeater and run 130 um on M7.
+set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 30
+
+# hold margin on the tiles' outputs for the repair after global routing (see the hook)
+source [file join [file dirname [info script]] tile_hold_margin.tcl]
+miq_tile_hold_margin

@@ -1,41 +1,35 @@
 # Straps through the thermal keep-out
-
-# The bump under the keep-out is left out, so the VDD straps through it are widened into the gaps
-# beside them, from the row of the two VDD bumps below it to the row of the two above. pdngen
-# drops a second stripe definition this close to the VSS straps, so the metal is added here.
-# M8 is at its maximum width of 2 um everywhere already.
+#
+# The keep-out takes no cells, signal routing or bumps, and M8 and M9 cross it. The bump under it
+# is left out, so its VDD current comes along the straps from the four nearest VDD bumps. Earlier
+# runs widened the VDD straps through it by 1 um; the deck limits M9 to 4 um (M9.W.5 as the deck
+# draws it: what survives two 1 um shrinks), which the 4 um straps already reach, and the 2 um gap
+# to the VSS straps leaves no room for a parallel strap 1 um from both (M9.S.8). M8 is packed the
+# same way (2 um straps, 1 um gaps). The straps therefore keep their width, and this hook only
+# holds the grid to the requirement: both nets cross the keep-out on M8 and on M9.
 source [file join [file dirname [info script]] bumps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [dict get [miq_geometry] keepout] x0 y0 x1 y1
-set center_x [expr {($x0 + $x1) / 2}]
-set center_y [expr {($y0 + $y1) / 2}]
+set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 
-# the four nearest VDD bumps
-set nearest [lrange [lsort -real -index 0 [lmap bump $bumps {
-  lassign $bump net column row x y
-  if {$net ne "VDD"} continue
-  list [expr {hypot($x - $center_x, $y - $center_y)}] $x $y
-}]] 0 3]
-set low [tcl::mathfunc::min {*}[lmap bump $nearest { lindex $bump 2 }]]
-set high [tcl::mathfunc::max {*}[lmap bump $nearest { lindex $bump 2 }]]
-
-set m9 [[ord::get_db_tech] findLayer M9]
-set crossing {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
-    if {[$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu)} continue
-    lappend crossing [list $swire [$box xMin] [$box xMax]]
+foreach net {VDD VSS} {
+  foreach layer {M8 M9} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set crossing 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $tech_layer} continue
+        lassign $box bx0 by0 bx1 by1
+        if {[$wire xMax] <= $bx0 || [$wire xMin] >= $bx1 || [$wire yMax] <= $by0 || [$wire yMin] >= $by1} continue
+        # a strap crosses when it spans the keep-out in its own direction
+        if {([$wire xMin] <= $bx0 && [$wire xMax] >= $bx1) || ([$wire yMin] <= $by0 && [$wire yMax] >= $by1)} {
+          incr crossing
+        }
+      }
+    }
+    if {!$crossing} { error "keep-out: no $layer $net strap crosses it" }
+    puts "keep-out: $crossing $layer $net straps cross it"
   }
 }
-if {![llength $crossing]} { error "no M9 VDD strap crosses the keep-out" }
-
-set extra [expr {round(0.5 * $dbu)}]
-foreach strap $crossing {
-  lassign $strap swire left right
-  odb::dbSBox_create $swire $m9 [expr {$left - $extra}] [expr {round($low * $dbu)}] \
-    [expr {$right + $extra}] [expr {round($high * $dbu)}] STRIPE
-}
-puts "keep-out: [llength $crossing] M9 VDD straps widened by 1 um from y $low to $high um"

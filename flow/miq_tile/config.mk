@@ -32,12 +32,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # floorplan
 # The outline is a 2:1 rectangle. Its core, 0.54 um in from every edge so
 # that the outer rails keep their vias and the pins stay clear of the M5
-# stripes, holds the synthesized area with scan flops times 1.15 over 0.52.
-# At 96 entries the RTL synthesizes to 3,012.9 um2 with 2,736 DFFHQNx1, and
-# SDFHx1 adds 0.0729 um2 a flop, so 3,212.3 um2 and a core of at least 7,104 um2.
-# Rounded up to whole rows and sites: 120.96 x 60.48 um, core 119.88 x 59.40 um.
-export DIE_AREA       = 0 0 120.96 60.48
-export CORE_AREA      = 0.54 0.54 120.42 59.94
+# stripes, holds the routed tile's cells at 52% of its area. At 96 entries
+# the RTL synthesizes to 3,012.9 um2 with 2,736 DFFHQNx1, and SDFHx1 adds
+# 0.0729 um2 a flop, so 3,212.3 um2; the routed tile-r7 held 3,411 um2 of
+# cells (47.9% of a 119.88 x 59.40 um core), 6.2% over that, so its core
+# is sized for 3,411 um2 / 0.52 = 6,560 um2: 116.10 x 58.05 um, core
+# 115.02 x 56.97 um (211 rows, 2,130 sites).
+export DIE_AREA       = 0 0 116.10 58.05
+export CORE_AREA      = 0.54 0.54 115.56 57.51
 export FOOTPRINT_TCL  = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export PDN_TCL        = $(TILE_FLOW)/pdn.tcl

@@ -1,4 +1,4 @@
-# Threshold-voltage ECO on the routed tile, against sign-off's parasitics in ECO_SPEF_DIR
+# Threshold-voltage ECO on a routed level (tile or top), against sign-off's parasitics in ECO_SPEF_DIR
 #
 # Cells of one function and size share their footprint and pins across LVT, RVT and SLVT, so a
 # swap needs neither placement nor routing: the parasitics stay those that sign-off extracted.

@@ -1,0 +1,294 @@
+# Latency balancing of the registers on port paths, after the tree is built and placed
+#
+# Sign-off wants every register on a port path clocked within 5% of the period (55.6 ps) of the
+# mean arrival over all registers, at every corner. The tree builder balances levels, not
+# arrivals: on top-r8 its leaves in the center band were fed from a level-4 buffer at the east
+# edge of the tiles and clocked their 42 registers up to 94 ps after the mean, and the south band
+# hangs on repeaters of 130 um of trunk. This step moves whole leaves (a leaf buffer with its
+# registers) onto another net of the tree whose arrival brings them nearest the mean, and then
+# hangs any register that the builder put on an inner net of the tree onto the nearest leaf.
+# Nothing is placed or sized; only the input of a leaf buffer, or a register's clock pin, changes
+# net. The timer follows each change, and each round measures again with placement parasitics.
+#
+# Arrivals are the latest rise over the corners (the slow one), in ps as the timer gives them
+# after estimate_parasitics -placement. Figures are printed as "balance:" lines in the CTS log.
+
+namespace eval ::miq_balance {
+  # a leaf stays where it is within these many ps after or before the mean (sign-off allows
+  # 55.6 either way). Moving every leaf beyond 25 ps at once overloaded a few nets of the tree and
+  # widened the spread, and the early leaves of top-r8 (45 ps before the mean at placement)
+  # passed sign-off, so only the outliers move.
+  variable late 35.0
+  variable early 45.0
+  # candidate nets: inner nets of the tree as built, at most this many loads after the moves,
+  # at most four new loads a round, within this distance of the leaf buffer (um): over longer
+  # wires the delay fitted on the tree misjudged by 30 ps and more
+  variable max_loads 14
+  variable max_new 4
+  variable max_distance 80.0
+  variable rounds 3
+  # registers whose clock pin is slower than this (ps, slow corner) move to the nearest leaf
+  variable max_slew 45.0
+}
+
+proc ::miq_balance::arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "balance: no arrival at $pin_name"
+  }
+  return [expr {double($value)}]
+}
+
+proc ::miq_balance::slew {pin_name} {
+  return [expr {double([get_property [get_pins $pin_name] slew_max_rise])}]
+}
+
+proc ::miq_balance::center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc ::miq_balance::distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc ::miq_balance::is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [string match BUF* [$master getName]]}]
+}
+
+# The tree of one clock: {net {driver inst, buffer loads, register clock pins, macro loads}}
+proc ::miq_balance::tree {clock_port} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock_port] getNet]
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set buffers {}
+    set registers {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {[[$inst getMaster] isBlock]} { lappend macros $iterm; continue }
+      if {[is_buffer $inst]} {
+        lappend buffers $inst
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} { lappend registers $iterm }
+    }
+    dict set nets [$net getName] [dict create net $net driver $driver buffers $buffers \
+      registers $registers macros $macros]
+  }
+  return $nets
+}
+
+proc ::miq_balance::pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# register clock pins on port paths (the functional mode: scan_en low)
+proc ::miq_balance::port_registers {} {
+  set found {}
+  set scan [get_ports -quiet scan_en]
+  if {[llength $scan]} { set_case_analysis 0 $scan }
+  set inputs [lmap port [all_inputs] { expr {[string match clk_* [get_full_name $port]] ? [continue] : $port} }]
+  foreach path [sta::find_timing_paths -from $inputs -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set found [[sta::sta_to_db_inst [[$path pin] instance]] getName] 1
+  }
+  foreach path [sta::find_timing_paths -to [all_outputs] -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set found [[sta::sta_to_db_inst [[[[$path path] start_path] pin] instance]] getName] 1
+  }
+  if {[llength $scan]} { unset_case_analysis $scan }
+  return $found
+}
+
+# mean over all registers, and the port registers' spread, of one clock tree
+proc ::miq_balance::measure {nets ports} {
+  set all {}
+  set port_arrivals {}
+  dict for {name info} $nets {
+    foreach iterm [dict get $info registers] {
+      set t [arrival [pin_name $iterm]]
+      lappend all $t
+      if {[dict exists $ports [[$iterm getInst] getName]]} { lappend port_arrivals $t }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [list $mean [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [llength $port_arrivals] [llength $all]]
+}
+
+proc ::miq_balance::ps {value} {
+  return [format %.1f $value]
+}
+
+proc ::miq_balance::run {clock_port} {
+  variable late
+  variable early
+  variable max_loads
+  variable max_distance
+  variable rounds
+  variable max_new
+  variable max_slew
+  set ports [port_registers]
+  puts "balance: [dict size $ports] registers on port paths"
+
+  # inner nets of the tree as the builder left it: nets that drive buffers and no tile
+  set inner {}
+  dict for {name info} [tree $clock_port] {
+    if {[dict get $info driver] ne "" && [llength [dict get $info buffers]] && ![llength [dict get $info macros]]} {
+      dict set inner $name 1
+    }
+  }
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set nets [tree $clock_port]
+    lassign [measure $nets $ports] mean low high count total
+    puts "balance: round $round, mean [ps $mean] ps over $total registers, port registers [ps $low] to [ps $high] ps ($count)"
+
+    # wire model from the tree as it stands: delay from a driver's output to a buffer's input
+    # against their distance, fitted as a + b * d
+    set sx 0; set sy 0; set sxx 0; set sxy 0; set n 0
+    dict for {name info} $nets {
+      set driver [dict get $info driver]
+      if {$driver eq ""} continue
+      set t0 [arrival "[$driver getName]/Y"]
+      foreach buffer [dict get $info buffers] {
+        set d [distance $driver $buffer]
+        set dt [expr {[arrival "[$buffer getName]/A"] - $t0}]
+        set sx [expr {$sx + $d}]; set sy [expr {$sy + $dt}]
+        set sxx [expr {$sxx + $d * $d}]; set sxy [expr {$sxy + $d * $dt}]
+        incr n
+      }
+    }
+    set b [expr {($n * $sxy - $sx * $sy) / max(1e-9, $n * $sxx - $sx * $sx)}]
+    set a [expr {($sy - $b * $sx) / $n}]
+
+    # inner nets that may take a leaf
+    set candidates {}
+    dict for {name info} $nets {
+      set driver [dict get $info driver]
+      if {![dict exists $inner $name]} continue
+      set loads [expr {[llength [dict get $info buffers]] + [llength [dict get $info registers]]}]
+      lappend candidates [list $name $driver [arrival "[$driver getName]/Y"] $loads]
+    }
+
+    set moves 0
+    set taken {}
+    dict for {name info} $nets {
+      set driver [dict get $info driver]
+      if {$driver eq "" || [llength [dict get $info buffers]] || [llength [dict get $info macros]]} continue
+      set sum 0.0; set k 0
+      foreach iterm [dict get $info registers] {
+        if {![dict exists $ports [[$iterm getInst] getName]]} continue
+        set sum [expr {$sum + [arrival [pin_name $iterm]]}]
+        incr k
+      }
+      if {!$k} continue
+      set leaf_mean [expr {$sum / $k}]
+      if {$leaf_mean - $mean <= $late && $mean - $leaf_mean <= $early} continue
+      set input [$driver findITerm A]
+      set parent [[$input getNet] getName]
+      set stage [expr {$leaf_mean - [arrival "[$driver getName]/A"]}]
+      # a late leaf moves to a net that switches at least 10 ps before its own, an early one
+      # to a net that switches at least 10 ps after it, never sideways
+      set parent_driver [dict get [dict get $nets $parent] driver]
+      set parent_time [expr {$parent_driver eq "" ? 0.0 : [arrival "[$parent_driver getName]/Y"]}]
+      set later [expr {$leaf_mean < $mean}]
+      set best ""
+      set best_error [expr {abs($leaf_mean - $mean)}]
+      foreach candidate $candidates {
+        lassign $candidate cname cdriver ct loads
+        if {$cname eq $parent || $cdriver eq $driver} continue
+        set extra [expr {[dict exists $taken $cname] ? [dict get $taken $cname] : 0}]
+        if {$extra >= $max_new || $loads + $extra >= $max_loads} continue
+        set d [distance $cdriver $driver]
+        if {$d > $max_distance} continue
+        if {$later ? $ct < $parent_time + 10.0 : $ct > $parent_time - 10.0} continue
+        set predicted [expr {$ct + $a + $b * $d + $stage}]
+        set error [expr {abs($predicted - $mean)}]
+        if {$error < $best_error - 5.0} { set best $cname; set best_error $error; set best_predicted $predicted }
+      }
+      if {$best eq ""} {
+        puts "balance: [$driver getName] ($k port registers at [ps $leaf_mean] ps) has no better net"
+        continue
+      }
+      $input disconnect
+      $input connect [dict get [dict get $nets $best] net]
+      dict incr taken $best
+      incr moves
+      puts "balance: [$driver getName] ($k port registers at [ps $leaf_mean] ps) from $parent to $best, expected [ps $best_predicted] ps"
+    }
+    if {!$moves} break
+  }
+
+  # registers that the builder hung on an inner net, far from a leaf, get a slow clock edge
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  set leaves {}
+  dict for {name info} $nets {
+    if {[dict get $info driver] ne "" && ![llength [dict get $info buffers]] && ![llength [dict get $info macros]] \
+          && [llength [dict get $info registers]]} {
+      lappend leaves [list $name [dict get $info driver] [llength [dict get $info registers]]]
+    }
+  }
+  dict for {name info} $nets {
+    foreach iterm [dict get $info registers] {
+      set pin [pin_name $iterm]
+      if {[slew $pin] <= $max_slew} continue
+      set inst [$iterm getInst]
+      set t [arrival $pin]
+      set best ""
+      set best_d 1e9
+      foreach leaf $leaves {
+        lassign $leaf lname ldriver lcount
+        if {$lname eq $name || $lcount >= $max_loads} continue
+        set d [distance $ldriver $inst]
+        if {$d < $best_d} { set best $lname; set best_d $d }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [dict get [dict get $nets $best] net]
+      puts "balance: $pin at [ps [slew $pin]] ps of slew moves from $name to $best, [format %.1f $best_d] um away"
+    }
+  }
+
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [measure $nets $ports] mean low high count total
+  puts "balance: final, mean [ps $mean] ps over $total registers, port registers [ps $low] to [ps $high] ps ($count)"
+  set listed {}
+  dict for {name info} $nets {
+    foreach iterm [dict get $info registers] {
+      if {![dict exists $ports [[$iterm getInst] getName]]} continue
+      set t [arrival [pin_name $iterm]]
+      lappend listed [list [expr {$t - $mean}] [pin_name $iterm] $name]
+    }
+  }
+  set listed [lsort -real -index 0 $listed]
+  foreach item [concat [lrange $listed 0 2] [lrange $listed end-4 end]] {
+    lassign $item offset pin net
+    puts "balance: [format %+.1f $offset] ps at $pin on $net"
+  }
+}
+
+::miq_balance::run clk_core
