@@ -41,7 +41,14 @@ the routed databases, and they are not committed.
      - one per mode (``func``, ``shift``), arranged by clock and interface
 
 Liberty is written from an SDC without a driving cell on the clock, so that the clock
-arrival in the model is the block's own insertion delay.
+arrival in the model is the block's own insertion delay, and one corner a session.
+
+The Liberty view has one table an arc, from the latest path with the late derate, and the
+top reads it for hold too. At FF it puts the tile's outputs about 55 ps later at the band's
+registers than flat timing does (run top-r8 with tile-r7). The top's flow therefore repairs
+hold with an early derate of 0.70 on the tiles' arcs (``flow/miq/tile_hold_margin.tcl``),
+and the project's flat timing, which reads the tile's netlist and SPEF, is the reference
+for paths that cross a tile's pins.
 
 Building
 ========
@@ -60,13 +67,16 @@ since the top reads the tile's abstracts.
    * - ``make tile-place``, ``make top-place``
      - floorplan, pins, power grid and placement, with the scan flops swapped in and stitched
    * - ``make tile-cts``, ``make top-cts``
-     - clock trees with the budgets read again against them, and timing repair
+     - clock trees with the budgets read again against them, and timing repair; at the
+       top, leaves whose registers on port paths switch far from the mean move to another
+       net of the tree first (``flow/miq/clock_balance.tcl``)
    * - ``make tile-route``, ``make top-route``
      - global and detailed routing
    * - ``make tile-gds tile-views``, ``make top-gds``
      - GDS of each level, and the tile's LEF and a Liberty view per corner
-   * - ``make tile-eco``
-     - a timing and slew ECO on the routed tile, finished to GDS as its own variant
+   * - ``make tile-eco``, ``make top-eco``
+     - a threshold-voltage ECO for setup and slew on the routed level against sign-off's
+       parasitics, finished to GDS as its own variant (``eco``), which sign-off judges
    * - ``make handoff``
      - every view in the table above
    * - ``make signoff``

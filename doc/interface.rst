@@ -14,7 +14,7 @@ described in the specification.
 Counting cycles
 ===============
 
-We number the edges of ``clk_core`` from the edge that samples a request, E0, so E1 is
+The edges of ``clk_core`` are numbered from the edge that samples a request, E0, so E1 is
 the next rising edge and E-1 the one before. A value "sampled at Ek" was on the pins
 just before Ek. A flop "registered at Ek" drives the pins in the cycle after Ek, and the
 receiver samples it at Ek+1. Edges of ``clk_cfg`` are written F0, F1 and so on.
@@ -593,7 +593,7 @@ logic takes its reset values at Ea+1 and at every edge while the registered rese
 low. A pin that falls within the setup window of Ea takes effect at Ea or Ea+1. Now let
 the pin rise more than a setup time before edge Ex. The registered reset is released at
 Ex+2, and Ex+3 is the first edge at which the domain's logic runs normally. For
-``clk_cfg`` we write the same edges Fa and Fx.
+``clk_cfg`` the same edges are written Fa and Fx.
 
 .. list-table::
    :header-rows: 1

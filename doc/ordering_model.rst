@@ -4,8 +4,8 @@ Memory-ordering model
 The dependence edges are the scheduler's ordering protocol. A predicted load
 gets an edge to one older store, and the edge must clear when that store's
 address resolves or when the store is flushed together with the load. A lost
-clear hangs the load, and a missed edge lets it issue before its store. We
-check these rules with two Murphi models under ``model/``, run by
+clear hangs the load, and a missed edge lets it issue before its store. Two
+Murphi models under ``model/`` check these rules, run by
 ``make model`` with rumur (Debian package ``rumur``). The verifiers are
 compiled with ``cc -O2 -mcx16`` and run on one thread.
 

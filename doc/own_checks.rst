@@ -39,7 +39,7 @@ Four-state simulation
 (``iverilog -g2012``), with the wrappers' ASAP7 cells taken from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` at run time. Every input starts as X,
 data fields stay X whenever their valid is low, and valids and ``cfg_req`` are X until
-shortly before the resets end. We assert both resets, then run dispatch groups,
+shortly before the resets end. The bench asserts both resets, then runs dispatch groups,
 wakeups, store-address resolutions, violations, flushes and register accesses. The
 core reset is then asserted alone in mid-traffic, the cfg reset alone with a read
 waiting, and both together, each followed by an access in the first cycle after it.
@@ -53,9 +53,9 @@ or when a register reads a value other than its reset value or the one written.
 Note that ``$isunknown`` gives wrong answers in Icarus for vectors wider than 32 bits,
 so the testbench tests the reduction XOR instead.
 
-``FOURSTATE_RTL`` points the target at another RTL folder. To see it fail, we copied
-``rtl/`` to ``build/checks/bad/rtl`` and removed the reset of ``configured`` in
-``miq_cfg_core.sv``. ``disp_ready`` was then X for 31 core cycles after the first reset:
+``FOURSTATE_RTL`` points the target at another RTL folder. To see it fail, ``rtl/`` was copied
+to ``build/checks/bad/rtl`` and the reset of ``configured`` in
+``miq_cfg_core.sv`` was removed. ``disp_ready`` was then X for 31 core cycles after the first reset:
 
 .. code-block:: text
 
@@ -85,7 +85,7 @@ The simulation has no delays, so it relies on Icarus evaluating the clock tree a
 the flops' outputs. It passed on the tile's ``3_place`` and ``4_cts`` netlists. A race
 there would shorten a chain, which fails the check.
 
-To see it fail, we made a copy of the tile's placed netlist in which one flop's SI was
+To see it fail, the check was given a copy of the tile's placed netlist in which one flop's SI was
 moved to its predecessor's SI net, so that the predecessor drops out of chain 3:
 
 .. code-block:: text
@@ -109,9 +109,16 @@ holds a later SIMPLE RVT view at FF, which is left out), ``layout/final.v`` of b
 from the signoff command's output, and links ``miq``. Each of ``u_tile0`` to ``u_tile7``
 gets the tile's ``parasitics/CORNER.spef`` with ``-path``, and the top gets its own. The
 SDC of the mode is read with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set and with
-``::clock_tree_built`` set, so that its budgets count from the propagated clocks' mean
-arrival, and the top's SPEF is read again because the SDC sets port loads. The session
-fails when a file is missing, when a tile instance is missing, when a driver whose net has
+``::clock_tree_built`` set, so that its budgets count from the propagated clocks, and the
+top's SPEF is read again because the SDC sets port loads. The budgets count from the
+register that the top's own sign-off session chose as nearest the mean arrival at that mode
+and corner, which the session reads from ``timing/MODE/CORNER/sta.tsv`` in the top's
+sign-off output and passes to the SDC as ``::flat_reference``. A flat session would
+otherwise take the mean over the tiles' registers too: on top-r8 that moved the reference,
+and the ``iss_valid`` outputs missed by 54 ps at SS, and scan inputs by 33 ps of hold at FF,
+where the top's own session passed them. The session
+fails when a file is missing, when the top's sign-off names no reference register for
+``clk_core`` or ``clk_cfg`` or names one that the flat netlist lacks, when a tile instance is missing, when a driver whose net has
 a load has no parasitics (drivers of nets without loads, such as the tree's dummy loads and
 unread inputs, have no wire and are only counted), when ``clk_core`` does not have the mode's period (1.111 ns in
 ``func``, 10 ns in ``shift``), or when a slack report can't be parsed. It writes
@@ -121,11 +128,18 @@ unread inputs, have no wire and are only counted), when ``clk_core`` does not ha
 Flat timing shows what the top's run cannot, because the top times each tile by its
 Liberty view. Hold inside a tile can be a few picoseconds worse flat than alone.
 
-To see it fail, we left the top's SPEF out of a copy of its output folder:
+To see it fail, the top's SPEF was left out of a copy of its output folder:
 
 .. code-block:: text
 
    FLAT TIMING FAIL: build/checks/bad/flat_top/parasitics/SS.spef is missing
+
+With the reference register read from the top's sign-off, a copy of the top's output folder
+with its layout and parasitics but without its timing facts fails too:
+
+.. code-block:: text
+
+   FLAT TIMING FAIL: /tmp/ana/badtop/timing/func/SS/sta.tsv is missing: the top's sign-off timing at func SS has not run
 
 On the first routed top (top-r8) the script stopped on 538 drivers without parasitics,
 all of them on nets without loads (the dummy loads of both trees and the unread
@@ -160,7 +174,7 @@ cell has no known flavour, when no cell is found, or when SLVT cells exceed 32%.
      - 5,856
      - 19.2%
 
-To see it fail, we mapped every cell of a copy of the tile's netlist onto SLVT:
+To see it fail, every cell of a copy of the tile's netlist was mapped onto SLVT:
 
 .. code-block:: text
 

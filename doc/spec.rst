@@ -397,9 +397,9 @@ Tile outline
 ------------
 
 A tile is a 2:1 rectangle at 52% utilization in its routed state. Scan flops, the clock
-tree, repair and hold buffers add about 15% to the synthesized area, so we size the
-outline as the synthesized area times 1.15, divided by 0.52. An expected 3,550 um2 gives
-7,851 um2, so the short side is sqrt(7,851 / 2) = 62.7 um, and we take 126 x 63 um. The
+tree, repair and hold buffers add about 15% to the synthesized area, so the
+outline is sized as the synthesized area times 1.15, divided by 0.52. An expected 3,550 um2 gives
+7,851 um2, so the short side is sqrt(7,851 / 2) = 62.7 um, and the plan takes 126 x 63 um. The
 outline is derived again from the routed tile at RTL freeze.
 
 The tile has 921 pins at ``ENTRIES`` = 96, counted from the port list of ``miq_tile``.
@@ -435,7 +435,7 @@ Die and bumps
 -------------
 
 VDD and VSS bumps form a checkerboard at 48 um pitch over the whole block and are its
-only feed points. We make the die a whole number of pitches, with 24 um from the outer
+only feed points. The die is a whole number of pitches, with 24 um from the outer
 bumps to every edge, so that the edges are fed like the inside. The width is two tiles,
 two 12 um edge margins and a 12 um channel between the columns, 2 x 126 + 3 x 12 = 288 um
 (6 pitches). The height is four tiles, two 4 um channels, the 40 um center band and the
@@ -464,7 +464,7 @@ Power grid and IR budget
 
 Each tile's grid is M1 and M2 rails with M5 and M6 stripes, and its supply pins are its
 M6 stripes. The top adds M7 straps, shared with the buses, and M8 and M9 straps that
-carry power only. The drops of the two levels add at a tile, so we share the limit out.
+carry power only. The drops of the two levels add at a tile, so the limit is shared out.
 At the power virus's power the tile may drop 0.6% and the top 1.8% at any tile pin,
 2.4% in all, which becomes 3% at 1.25 times that power since the drop scales with the
 current.
@@ -497,7 +497,7 @@ row and become grants in the same cycle.
    * - total, against 1,111
      - 680
 
-We split the loop at the tile pins and give each part about a third of the 431 ps left.
+The loop is split at the tile pins, and each part gets about a third of the 431 ps left.
 ``req_out`` must be at the pin by 20% of the period (222 ps, 112 ps to spare), and
 ``req_in`` is needed by 55% (611 ps). The top then has 389 ps for its 220 ps of wire, and
 the tile keeps 500 ps for 350 ps of fan-out, reduction, next state and setup.

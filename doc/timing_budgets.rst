@@ -61,8 +61,8 @@ The row write bundle leaves the north band's flops at E1 and must be written at 
 tile pins are those of T6 and T7, which face the south band: about 280 um down the die and up to
 130 um along the band, so about 410 um in all. At the plan's rate of 220 ps for 450 um, the clock
 to Q, the route out of the band and the wire come to 330 ps, so the top can deliver the bundle
-at 35% (389 ps) only if it drives the eight tiles from repeated trunks rather than one net. We
-first gave it 40%, and the first routed tile, at 112 entries, then missed setup by 45 ps from
+at 35% (389 ps) only if it drives the eight tiles from repeated trunks rather than one net. The
+first budget was 40%, and the first routed tile, at 112 entries, then missed setup by 45 ps from
 ``wr_entry`` through the row select (a 7-bit compare that fans out to all 241 state bits of a row
 at that size) and by 33 ps from ``wr_tag`` through the same-cycle wakeup match. Those paths can't
 move out of the tile, because the row is written at E2 with the events of that cycle, so the share
@@ -90,7 +90,7 @@ The grant ports are combinational from the grant flops (E3) and the payload regi
 south band captures their OR in the issue flops at E4. The farthest tiles are T0 and T1, whose pins
 face the north band: up to 450 um to the merge, 220 ps. The OR of eight tiles takes two gate levels
 (about 40 ps) and the issue flop's setup, uncertainty and OCV take 100 ps, so the top needs 360 ps.
-We give it 500 ps (45%), and the tile must drive its pins by 611 ps, which covers the grant flop,
+It gets 500 ps (45%), and the tile must drive its pins by 611 ps, which covers the grant flop,
 the 12-way payload select and the route to the pin with about 300 ps to spare.
 
 Occupancy

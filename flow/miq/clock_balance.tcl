@@ -27,6 +27,9 @@ namespace eval ::miq_balance {
   variable max_new 4
   variable max_distance 80.0
   variable rounds 3
+  # branches: at least this many port registers, a trunk's reach (um)
+  variable min_branch 24
+  variable max_branch_distance 130.0
   # registers whose clock pin is slower than this (ps, slow corner) move to the nearest leaf
   variable max_slew 45.0
 }
@@ -136,52 +139,81 @@ proc ::miq_balance::measure {nets ports} {
   return [list $mean [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [llength $port_arrivals] [llength $all]]
 }
 
+# arrivals of the port registers below a net of the tree
+proc ::miq_balance::branch_ports {nets name ports} {
+  set times {}
+  set queue [list $name]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![dict exists $nets $net]} continue
+    set info [dict get $nets $net]
+    foreach iterm [dict get $info registers] {
+      if {[dict exists $ports [[$iterm getInst] getName]]} { lappend times [arrival [pin_name $iterm]] }
+    }
+    foreach buffer [dict get $info buffers] {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend queue [$out getName] }
+    }
+  }
+  return $times
+}
+
+# whether net other lies below net name
+proc ::miq_balance::in_branch {nets name other} {
+  set queue [list $name]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq $other} { return 1 }
+    if {![dict exists $nets $net]} continue
+    foreach buffer [dict get [dict get $nets $net] buffers] {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend queue [$out getName] }
+    }
+  }
+  return 0
+}
+
 proc ::miq_balance::ps {value} {
   return [format %.1f $value]
 }
 
-proc ::miq_balance::run {clock_port} {
+# wire model from the tree as it stands: delay from a driver's output to a buffer's input
+# against their distance, fitted as a + b * d; returns {a b}
+proc ::miq_balance::wire_fit {nets} {
+  set sx 0; set sy 0; set sxx 0; set sxy 0; set n 0
+  dict for {name info} $nets {
+    set driver [dict get $info driver]
+    if {$driver eq ""} continue
+    set t0 [arrival "[$driver getName]/Y"]
+    foreach buffer [dict get $info buffers] {
+      set d [distance $driver $buffer]
+      set dt [expr {[arrival "[$buffer getName]/A"] - $t0}]
+      set sx [expr {$sx + $d}]; set sy [expr {$sy + $dt}]
+      set sxx [expr {$sxx + $d * $d}]; set sxy [expr {$sxy + $d * $dt}]
+      incr n
+    }
+  }
+  set b [expr {($n * $sxy - $sx * $sy) / max(1e-9, $n * $sxx - $sx * $sx)}]
+  set a [expr {($sy - $b * $sx) / $n}]
+  return [list $a $b]
+}
+
+# rounds of leaf moves; returns nothing, prints each move
+proc ::miq_balance::leaf_rounds {clock_port ports inner rounds label} {
   variable late
   variable early
   variable max_loads
   variable max_distance
-  variable rounds
   variable max_new
-  variable max_slew
-  set ports [port_registers]
-  puts "balance: [dict size $ports] registers on port paths"
-
-  # inner nets of the tree as the builder left it: nets that drive buffers and no tile
-  set inner {}
-  dict for {name info} [tree $clock_port] {
-    if {[dict get $info driver] ne "" && [llength [dict get $info buffers]] && ![llength [dict get $info macros]]} {
-      dict set inner $name 1
-    }
-  }
-
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set nets [tree $clock_port]
     lassign [measure $nets $ports] mean low high count total
-    puts "balance: round $round, mean [ps $mean] ps over $total registers, port registers [ps $low] to [ps $high] ps ($count)"
+    puts "balance: $label round $round, mean [ps $mean] ps over $total registers, port registers [ps $low] to [ps $high] ps ($count)"
 
-    # wire model from the tree as it stands: delay from a driver's output to a buffer's input
-    # against their distance, fitted as a + b * d
-    set sx 0; set sy 0; set sxx 0; set sxy 0; set n 0
-    dict for {name info} $nets {
-      set driver [dict get $info driver]
-      if {$driver eq ""} continue
-      set t0 [arrival "[$driver getName]/Y"]
-      foreach buffer [dict get $info buffers] {
-        set d [distance $driver $buffer]
-        set dt [expr {[arrival "[$buffer getName]/A"] - $t0}]
-        set sx [expr {$sx + $d}]; set sy [expr {$sy + $dt}]
-        set sxx [expr {$sxx + $d * $d}]; set sxy [expr {$sxy + $d * $dt}]
-        incr n
-      }
-    }
-    set b [expr {($n * $sxy - $sx * $sy) / max(1e-9, $n * $sxx - $sx * $sx)}]
-    set a [expr {($sy - $b * $sx) / $n}]
+    lassign [wire_fit $nets] a b
 
     # inner nets that may take a leaf
     set candidates {}
@@ -240,6 +272,97 @@ proc ::miq_balance::run {clock_port} {
     }
     if {!$moves} break
   }
+}
+
+proc ::miq_balance::run {clock_port} {
+  variable late
+  variable early
+  variable max_loads
+  variable max_distance
+  variable rounds
+  variable max_new
+  variable min_branch
+  variable max_branch_distance
+  variable max_slew
+  set ports [port_registers]
+  puts "balance: [dict size $ports] registers on port paths"
+
+  # inner nets of the tree as the builder left it: nets that drive buffers and no tile
+  set inner {}
+  dict for {name info} [tree $clock_port] {
+    if {[dict get $info driver] ne "" && [llength [dict get $info buffers]] && ![llength [dict get $info macros]]} {
+      dict set inner $name 1
+    }
+  }
+
+  leaf_rounds $clock_port $ports $inner $rounds leaves
+
+  # Whole branches next: an inner buffer (a repeater of the trunk to a band, say) whose port
+  # registers are all late moves to an earlier net within the longer reach of a trunk.
+  # A move that leaves its branch further from the mean than before is undone.
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [measure $nets $ports] mean low high count total
+  lassign [wire_fit $nets] a b
+  set moved {}
+  dict for {name info} $nets {
+    set driver [dict get $info driver]
+    if {$driver eq "" || ![llength [dict get $info buffers]] || [llength [dict get $info macros]]} continue
+    set times [branch_ports $nets $name $ports]
+    if {[llength $times] < $min_branch} continue
+    set branch_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$branch_mean - $mean <= $late} continue
+    # only a branch that is late throughout: a mixed one moved early registers out of the window
+    if {[tcl::mathfunc::min {*}$times] - $mean <= $late / 2} continue
+    set input [$driver findITerm A]
+    set parent [[$input getNet] getName]
+    set parent_driver [dict get [dict get $nets $parent] driver]
+    if {$parent_driver eq ""} continue
+    set parent_time [arrival "[$parent_driver getName]/Y"]
+    set stage [expr {$branch_mean - [arrival "[$driver getName]/A"]}]
+    set best ""
+    set best_error [expr {$branch_mean - $mean - 10.0}]
+    dict for {cname cinfo} $nets {
+      if {![dict exists $inner $cname] || $cname eq $parent || $cname eq $name} continue
+      set cdriver [dict get $cinfo driver]
+      if {[in_branch $nets $name $cname]} continue
+      set ct [arrival "[$cdriver getName]/Y"]
+      if {$ct > $parent_time - 10.0} continue
+      set loads [expr {[llength [dict get $cinfo buffers]] + [llength [dict get $cinfo registers]]}]
+      if {$loads >= $max_loads} continue
+      set d [distance $cdriver $driver]
+      if {$d > $max_branch_distance} continue
+      set predicted [expr {$ct + $a + $b * $d + $stage}]
+      set error [expr {abs($predicted - $mean)}]
+      if {$error < $best_error} { set best $cname; set best_error $error; set best_predicted $predicted }
+    }
+    if {$best eq ""} continue
+    $input disconnect
+    $input connect [dict get [dict get $nets $best] net]
+    lappend moved [list $name $driver $parent $branch_mean]
+    puts "balance: branch [$driver getName] ([llength $times] port registers at [ps $branch_mean] ps) from $parent to $best, expected [ps $best_predicted] ps"
+  }
+  if {[llength $moved]} {
+    estimate_parasitics -placement
+    set nets [tree $clock_port]
+    lassign [measure $nets $ports] mean low high count total
+    foreach item $moved {
+      lassign $item name driver parent before
+      set times [branch_ports $nets $name $ports]
+      set after [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {abs($after - $mean) >= abs($before - $mean)} {
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect [[ord::get_db_block] findNet $parent]
+        puts "balance: branch [$driver getName] undone, [ps $after] ps against the mean [ps $mean] ps"
+      } else {
+        puts "balance: branch [$driver getName] now at [ps $after] ps, mean [ps $mean] ps"
+      }
+    }
+  }
+
+  # the leaves again, around the mean that the branch moves left
+  leaf_rounds $clock_port $ports $inner $rounds "leaves again,"
 
   # registers that the builder hung on an inner net, far from a leaf, get a slow clock edge
   estimate_parasitics -placement
