@@ -60,8 +60,10 @@ the first review and S1 to S3 from a second review of the plan.
      - serious
      - The die is whole bump pitches with 24 um margins (288 x 336 um), the keep-out is
        at (72, 168) um in a 40 um center band, and the M8 and M9 straps through it are
-       widened toward the nearest VDD bumps.
-     - grid run with the bump sources of ``signoff/miq_bumps.toml`` in signoff's ``ir`` check; the per-instance report is not written yet and stands in ``signoff/pending``
+       widened toward the nearest VDD bumps. The widening was dropped: the deck passes no
+       M9 wider than 4 um, which the straps already are, and leaves no room for a parallel
+       strap in their 2 um gaps (``doc/floorplan.rst``).
+     - grid run with the bump sources of ``signoff/miq_bumps.toml`` in signoff's ``ir`` check, and the drop at each tile instance (``make ir-per-instance``)
    * - R7
      - Entry numbers formed by adding or joining tile and row don't match the
        allocator's (tile 1 row 0 becomes 1 or 16).

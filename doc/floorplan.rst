@@ -35,14 +35,14 @@ Die and tile slots
 ------------------
 
 The die is 288 x 336 um, six by seven bump pitches of 48 um with a 24 um margin from the outer
-bumps to every edge. The tile outline comes from the tile's own flow and is 120.96 x 60.48 um.
+bumps to every edge. The tile outline comes from the tile's own flow and is 116.10 x 58.05 um.
 ``flow/miq/setup.tcl`` derives every slot from the die and the tile outline, and
 ``flow/miq/floorplan.tcl`` finds the tiles by their master and places them:
 
 * The columns stand 12 um apart, centered on the die. ``place_macro`` puts the tile pins on the
   top's M3 and M5 tracks, whose common pitch is 0.144 um, so the west column starts at
-  x = 16.992 um and the east one at 149.904 um, which leaves an 11.952 um channel between them
-  and margins of about 17 um at the east and west edges.
+  x = 21.888 um and the east one at 149.904 um, which leaves an 11.916 um channel between them
+  and margins of about 22 um at the east and west edges.
 * The outer and inner tiles of a column are 4 um apart. Nothing enters a tile on those facing
   edges, and the 2.3 um row halo above and below a tile leaves that channel empty. The grid's
   own halo around a tile is 2 um, and the rows end 0.3 um beyond it so that the outer rail of
@@ -55,8 +55,9 @@ bumps to every edge. The tile outline comes from the tile's own flow and is 120.
 * Rows stop 3.3 um beside a tile. The channel between the columns keeps 5.35 um of rows for the
   repeaters of the buses that run north and south; without them the pick crossing lost another
   400 ps at placement.
-* The center band takes what is left: 336 - 30 - 22 - 4 x 60.48 - 2 x 4 = 34.08 um, from
-  y = 146.96 to 181.04 um.
+* The center band takes what is left: 336 - 30 - 22 - 4 x 58.05 - 2 x 4 = 43.80 um, from
+  y = 142.10 to 185.90 um, close to the 40 um that the design review asked for around the
+  keep-out.
 
 .. list-table:: Tile slots (lower left corner in um)
    :header-rows: 1
@@ -67,35 +68,37 @@ bumps to every edge. The tile outline comes from the tile's own flow and is 120.
      - orientation
      - pin edge faces
    * - T0, T1
-     - 16.992, 149.904
-     - 245.52
+     - 21.888, 149.904
+     - 247.95
      - MX
      - north band
    * - T2, T3
-     - 16.992, 149.904
-     - 181.04
+     - 21.888, 149.904
+     - 185.90
      - R0
      - center band
    * - T4, T5
-     - 16.992, 149.904
-     - 86.48
+     - 21.888, 149.904
+     - 84.05
      - MX
      - center band
    * - T6, T7
-     - 16.992, 149.904
+     - 21.888, 149.904
      - 22.0
      - R0
      - south band
 
 At 112 entries the routed tile was 133.92 x 66.96 um, which left 18 um bands, a 24.16 um center
 band and margins of about 4 um. The smaller tile at 96 entries gives the bands that height back.
+Tile-r7 at 96 entries, in a 120.96 x 60.48 um outline, routed at 47.9% of its core; the outline
+is now sized for 52% of tile-r7's routed cell area.
 
 Thermal keep-out
 ----------------
 
 The keep-out for the thermal diode and the ring-oscillator monitor is 14 x 14 um, centered at
-(72, 168) um, from x = 65 to 79 um and y = 161 to 175 um. It lies in the center band, 14 um
-above its lower edge and 6 um below its upper edge. The floorplan hook marks it three ways: a hard placement
+(72, 168) um, from x = 65 to 79 um and y = 161 to 175 um. It lies in the center band, 18.9 um
+above its lower edge and 10.9 um below its upper edge. The floorplan hook marks it three ways: a hard placement
 blockage, routing obstructions on M1 to M7, and cut rows, so that no cell, tap or rail enters it.
 Only the M8 and M9 straps cross it. Its site at (72, 168) um is a VDD bump site, and that bump is
 left out.
@@ -207,9 +210,16 @@ of the top's own cells.
 
 Each bump column gets one VDD strap 3 um west of it and one VSS strap 3 um east of it, so every
 bump's 10 um square holds exactly one strap of its own net, and the pattern repeats every 12 um
-between the columns. The VDD strap through the keep-out has no bump of its own at y = 168 um, so
-it is widened by 1 um, to 5 um, from y = 120 to 216 um, the rows of the four nearest VDD bumps at
-(24, 120), (120, 120), (24, 216) and (120, 216) um. M8 is at its 2 um maximum everywhere.
+between the columns. The VDD strap through the keep-out has no bump of its own at y = 168 um, and
+its current comes along the straps from the four nearest VDD bumps at (24, 120), (120, 120),
+(24, 216) and (120, 216) um. The straps through the keep-out keep their drawn width: the deck
+passes no M9 wider than 4 um (its rule M9.W.5 is what survives two 1 um shrinks), which the 4 um
+straps already reach, and the 2 um gaps between the VDD and VSS straps leave no room for a
+parallel strap 1 um from both (M9.S.8). M8 is packed the same way, 2 um straps with 1 um gaps.
+Run top-r8 widened that strap to 5 um and drew the one marker of M9.W.5 in its DRC; the drop
+there was not the worst of the die (1.25% at the channel between the columns).
+``flow/miq/pdn_keepout.tcl`` now holds the grid to the requirement that M8 and M9 of both nets
+cross the keep-out.
 
 Over each tile the M7 pairs belong to a grid of the tile's own, laid from the tile's origin, and
 one pair straddles the middle of the tile. Sign-off's drop analysis feeds a macro's current in at

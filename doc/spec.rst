@@ -455,9 +455,10 @@ Thermal keep-out
 The thermal team's keep-out for the thermal diode and ring-oscillator monitor is
 14 x 14 um, centered at (72, 168) um, in the center band under the west column, 13 um
 from T2 and T4. It holds no cells, no signal wires and no bump, and only M8 and M9 cross
-it. The M8 and M9 straps through it are widened toward the four nearest VDD bumps, and
-the top's drop at each tile instance is taken from a grid run with the real bump sources
-before the grid is frozen.
+it. The plan widened the M8 and M9 straps through it toward the four nearest VDD bumps;
+the deck's width and spacing rules leave no room for that (``doc/floorplan.rst``), so the
+straps keep their drawn width, and the top's drop at each tile instance is taken from a
+grid run with the real bump sources.
 
 Power grid and IR budget
 ------------------------

@@ -28,8 +28,10 @@ set_global_routing_layer_adjustment M7 -0.75
 # Design repair after global routing keeps half of the slew limit and 30% of capacitance in
 # hand. Without a margin the routed top-r5 had 110 pins over the 320 ps slew limit at SS once
 # extracted (worst 432 ps), all on repair buffers that drive the buses between the bands; with
-# 30% top-r8 still had 54 (worst 385 ps, a BUFx3 driving 85 fF of M7 to four tiles of a column),
-# since over a tile the buses find no site for a repeater and run 130 um on M7.
+# 30% top-r8 still had 54 (worst 385 ps, a BUFx3 driving 80.8 fF of M7 to four tiles of a
+# column), since over a tile a bus finds no site for a repeater and the estimate misses part of
+# its wire. At 50% (top-r9) repair found 1,862 pins, took 17 minutes and left no setup miss
+# beyond the scan enables, which the flow no longer times at the functional period.
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 30
 
