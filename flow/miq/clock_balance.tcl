@@ -27,11 +27,18 @@ namespace eval ::miq_balance {
   variable max_new 4
   variable max_distance 80.0
   variable rounds 3
+  # a move is made only when the fitted wire delay puts the leaf within this many ps of the mean,
+  # and undone after the round when the leaf came out further from the mean than before; on
+  # the floorplan of the 116.10 x 58.05 um tile, moves that were merely better than staying swung
+  # leaves between -91 and +104 ps
+  variable accept 25.0
   # branches: at least this many port registers, a trunk's reach (um)
   variable min_branch 24
   variable max_branch_distance 130.0
   # registers whose clock pin is slower than this (ps, slow corner) move to the nearest leaf
   variable max_slew 45.0
+  # port registers left out of the window move one by one to a leaf within this distance (um)
+  variable max_register_distance 40.0
 }
 
 proc ::miq_balance::arrival {pin_name} {
@@ -125,6 +132,22 @@ proc ::miq_balance::port_registers {} {
 }
 
 # mean over all registers, and the port registers' spread, of one clock tree
+# port registers further than limit from the mean, and the largest distance
+proc ::miq_balance::outside {nets ports limit} {
+  lassign [measure $nets $ports] mean
+  set count 0
+  set worst 0.0
+  dict for {name info} $nets {
+    foreach iterm [dict get $info registers] {
+      if {![dict exists $ports [[$iterm getInst] getName]]} continue
+      set off [expr {abs([arrival [pin_name $iterm]] - $mean)}]
+      if {$off > $limit} { incr count }
+      set worst [expr {max($worst, $off)}]
+    }
+  }
+  return [list $count $worst]
+}
+
 proc ::miq_balance::measure {nets ports} {
   set all {}
   set port_arrivals {}
@@ -200,10 +223,23 @@ proc ::miq_balance::wire_fit {nets} {
   return [list $a $b]
 }
 
+# mean arrival of the port registers on one leaf net, or "" without any
+proc ::miq_balance::leaf_mean {info ports} {
+  set sum 0.0
+  set k 0
+  foreach iterm [dict get $info registers] {
+    if {![dict exists $ports [[$iterm getInst] getName]]} continue
+    set sum [expr {$sum + [arrival [pin_name $iterm]]}]
+    incr k
+  }
+  return [expr {$k ? $sum / $k : ""}]
+}
+
 # rounds of leaf moves; returns nothing, prints each move
 proc ::miq_balance::leaf_rounds {clock_port ports inner rounds label} {
   variable late
   variable early
+  variable accept
   variable max_loads
   variable max_distance
   variable max_new
@@ -226,6 +262,7 @@ proc ::miq_balance::leaf_rounds {clock_port ports inner rounds label} {
 
     set moves 0
     set taken {}
+    set moved {}
     dict for {name info} $nets {
       set driver [dict get $info driver]
       if {$driver eq "" || [llength [dict get $info buffers]] || [llength [dict get $info macros]]} continue
@@ -258,23 +295,41 @@ proc ::miq_balance::leaf_rounds {clock_port ports inner rounds label} {
         if {$later ? $ct < $parent_time + 10.0 : $ct > $parent_time - 10.0} continue
         set predicted [expr {$ct + $a + $b * $d + $stage}]
         set error [expr {abs($predicted - $mean)}]
-        if {$error < $best_error - 5.0} { set best $cname; set best_error $error; set best_predicted $predicted }
+        if {$error <= $accept && $error < $best_error - 5.0} { set best $cname; set best_error $error; set best_predicted $predicted }
       }
       if {$best eq ""} {
-        puts "balance: [$driver getName] ($k port registers at [ps $leaf_mean] ps) has no better net"
+        puts "balance: [$driver getName] ($k port registers at [ps $leaf_mean] ps) has no net within [ps $accept] ps of the mean"
         continue
       }
       $input disconnect
       $input connect [dict get [dict get $nets $best] net]
       dict incr taken $best
       incr moves
+      lappend moved [list $name $driver $parent [expr {abs($leaf_mean - $mean)}]]
       puts "balance: [$driver getName] ($k port registers at [ps $leaf_mean] ps) from $parent to $best, expected [ps $best_predicted] ps"
     }
     if {!$moves} break
+
+    # each move of the round against what it left before
+    estimate_parasitics -placement
+    set nets [tree $clock_port]
+    lassign [measure $nets $ports] mean low high count total
+    foreach item $moved {
+      lassign $item name driver parent before
+      set after [expr {abs([leaf_mean [dict get $nets $name] $ports] - $mean)}]
+      if {$after > $before} {
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect [[ord::get_db_block] findNet $parent]
+        puts "balance: [$driver getName] undone, [ps $after] ps from the mean against [ps $before] before"
+      }
+    }
   }
 }
 
 proc ::miq_balance::run {clock_port} {
+  variable max_register_distance
+  variable accept
   variable late
   variable early
   variable max_loads
@@ -287,13 +342,20 @@ proc ::miq_balance::run {clock_port} {
   set ports [port_registers]
   puts "balance: [dict size $ports] registers on port paths"
 
-  # inner nets of the tree as the builder left it: nets that drive buffers and no tile
+  # inner nets of the tree as the builder left it: nets that drive buffers and no tile; and every
+  # buffer input and register clock pin with its net, to go back to if the step did harm
   set inner {}
-  dict for {name info} [tree $clock_port] {
+  set original {}
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  dict for {name info} $nets {
     if {[dict get $info driver] ne "" && [llength [dict get $info buffers]] && ![llength [dict get $info macros]]} {
       dict set inner $name 1
     }
+    foreach buffer [dict get $info buffers] { dict set original [$buffer findITerm A] $name }
+    foreach iterm [dict get $info registers] { dict set original $iterm $name }
   }
+  lassign [outside $nets $ports 45.0] before_count before_worst
 
   leaf_rounds $clock_port $ports $inner $rounds leaves
 
@@ -334,7 +396,7 @@ proc ::miq_balance::run {clock_port} {
       if {$d > $max_branch_distance} continue
       set predicted [expr {$ct + $a + $b * $d + $stage}]
       set error [expr {abs($predicted - $mean)}]
-      if {$error < $best_error} { set best $cname; set best_error $error; set best_predicted $predicted }
+      if {$error <= 2 * $accept && $error < $best_error} { set best $cname; set best_error $error; set best_predicted $predicted }
     }
     if {$best eq ""} continue
     $input disconnect
@@ -363,6 +425,65 @@ proc ::miq_balance::run {clock_port} {
 
   # the leaves again, around the mean that the branch moves left
   leaf_rounds $clock_port $ports $inner $rounds "leaves again,"
+
+  # port registers still out of the window, one by one, onto the nearest leaf that switches
+  # near the mean and has room
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [measure $nets $ports] mean
+  set near {}
+  dict for {name info} $nets {
+    if {[dict get $info driver] eq "" || [llength [dict get $info buffers]] || [llength [dict get $info macros]]} continue
+    set regs [dict get $info registers]
+    if {![llength $regs] || [llength $regs] >= 16} continue
+    set sum 0.0
+    foreach iterm $regs { set sum [expr {$sum + [arrival [pin_name $iterm]]}] }
+    if {abs($sum / [llength $regs] - $mean) <= 15.0} { dict set near $name [list [dict get $info driver] [llength $regs]] }
+  }
+  dict for {name info} $nets {
+    foreach iterm [dict get $info registers] {
+      if {![dict exists $ports [[$iterm getInst] getName]]} continue
+      set pin [pin_name $iterm]
+      set t [arrival $pin]
+      if {$t - $mean <= $late && $mean - $t <= $early} continue
+      set best ""
+      set best_d $max_register_distance
+      dict for {lname linfo} $near {
+        lassign $linfo ldriver lcount
+        if {$lname eq $name || $lcount >= 16} continue
+        set d [distance $ldriver [$iterm getInst]]
+        if {$d < $best_d} { set best $lname; set best_d $d }
+      }
+      if {$best eq ""} {
+        puts "balance: $pin at [format %+.1f [expr {$t - $mean}]] ps has no leaf near the mean within [ps $max_register_distance] um"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [dict get [dict get $nets $best] net]
+      lassign [dict get $near $best] ldriver lcount
+      dict set near $best [list $ldriver [expr {$lcount + 1}]]
+      puts "balance: $pin at [format %+.1f [expr {$t - $mean}]] ps moves from $name to $best, [format %.1f $best_d] um away"
+    }
+  }
+
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [outside $nets $ports 45.0] after_count after_worst
+  puts "balance: port registers more than 45 ps from the mean: $before_count before, $after_count after (worst [ps $before_worst] and [ps $after_worst] ps)"
+  if {$after_count > $before_count || ($after_count == $before_count && $after_worst > $before_worst)} {
+    set restored 0
+    dict for {iterm name} $original {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+        incr restored
+      }
+    }
+    puts "balance: the tree goes back as the builder left it ($restored pins)"
+    estimate_parasitics -placement
+    set nets [tree $clock_port]
+  }
 
   # registers that the builder hung on an inner net, far from a leaf, get a slow clock edge
   estimate_parasitics -placement
