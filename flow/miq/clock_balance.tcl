@@ -426,6 +426,96 @@ proc ::miq_balance::run {clock_port} {
   # the leaves again, around the mean that the branch moves left
   leaf_rounds $clock_port $ports $inner $rounds "leaves again,"
 
+  # Leaves still out of the window get a buffer of their own: a late one a BUFx8 beside it fed
+  # from an earlier net of the tree (a repeater across the distance that the moves above could
+  # not bridge), an early one a BUFx4 in front of it on its own net. Each is undone, buffer and
+  # all, when the leaf comes out further from the mean than before.
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [measure $nets $ports] mean
+  lassign [wire_fit $nets] a b
+  set stage_times {}
+  dict for {name info} $nets {
+    set driver [dict get $info driver]
+    if {$driver eq "" || ![llength [dict get $info buffers]]} continue
+    lappend stage_times [expr {[arrival "[$driver getName]/Y"] - [arrival "[$driver getName]/A"]}]
+  }
+  set stage_times [lsort -real $stage_times]
+  set buffer_delay [lindex $stage_times [expr {[llength $stage_times] / 2}]]
+  set block [ord::get_db_block]
+  set big [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set inserted {}
+  set kept {}
+  set serial 0
+  dict for {name info} $nets {
+    set driver [dict get $info driver]
+    if {$driver eq "" || [llength [dict get $info buffers]] || [llength [dict get $info macros]]} continue
+    set leaf [leaf_mean $info $ports]
+    if {$leaf eq ""} continue
+    set dev [expr {$leaf - $mean}]
+    if {$dev <= $late && -$dev <= $early} continue
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set stage [expr {$leaf - [arrival "[$driver getName]/A"]}]
+    if {$dev > 0} {
+      set best ""
+      set best_error 1e9
+      dict for {cname cinfo} $nets {
+        if {![dict exists $inner $cname]} continue
+        set cdriver [dict get $cinfo driver]
+        set d [distance $cdriver $driver]
+        set predicted [expr {[arrival "[$cdriver getName]/Y"] + $a + $b * $d + $buffer_delay + $stage}]
+        set error [expr {abs($predicted - $mean)}]
+        if {$error < $best_error} { set best $cname; set best_error $error; set best_predicted $predicted }
+      }
+      if {$best eq "" || $best_error > $accept} {
+        puts "balance: [$driver getName] at [format %+.1f $dev] ps has no net to repeat within [ps $accept] ps of the mean"
+        continue
+      }
+      set source [dict get [dict get $nets $best] net]
+      set master $big
+    } else {
+      set source $parent
+      set master $small
+      set best_predicted [expr {$leaf + $buffer_delay}]
+    }
+    incr serial
+    set buffer [odb::dbInst_create $block $master "clkbal_${serial}_[$driver getName]"]
+    set net [odb::dbNet_create $block "clkbalnet_${serial}_[$driver getName]"]
+    $net setSigType CLOCK
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lappend inserted [list $name $driver [$parent getName] $buffer $net [expr {abs($dev)}]]
+    puts "balance: [$driver getName] at [format %+.1f $dev] ps gets [$buffer getName] ([$master getName]) from [$source getName], expected [format %+.1f [expr {$best_predicted - $mean}]] ps"
+  }
+  if {[llength $inserted]} {
+    global_connect
+    estimate_parasitics -placement
+    set nets [tree $clock_port]
+    lassign [measure $nets $ports] mean
+    foreach item $inserted {
+      lassign $item name driver parent buffer net before
+      set after [expr {abs([leaf_mean [dict get $nets $name] $ports] - $mean)}]
+      if {$after > $before} {
+        set input [$driver findITerm A]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $input connect [$block findNet $parent]
+        puts "balance: [$driver getName] buffer undone, [ps $after] ps from the mean against [ps $before] before"
+      } else {
+        lappend kept [list $buffer $net]
+        puts "balance: [$driver getName] now [ps $after] ps from the mean, [ps $before] before"
+      }
+    }
+  }
+
   # port registers still out of the window, one by one, onto the nearest leaf that switches
   # near the mean and has room
   estimate_parasitics -placement
@@ -480,7 +570,12 @@ proc ::miq_balance::run {clock_port} {
         incr restored
       }
     }
-    puts "balance: the tree goes back as the builder left it ($restored pins)"
+    foreach item $kept {
+      lassign $item buffer net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    puts "balance: the tree goes back as the builder left it ($restored pins, [llength $kept] buffers removed)"
     estimate_parasitics -placement
     set nets [tree $clock_port]
   }

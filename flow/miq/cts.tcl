@@ -11,3 +11,7 @@ set_cts_config -macro_clustering_size 2 -macro_clustering_max_diameter 150
 # around 441; smaller ones (8 within 20 um) and buffers every 30 um on the trunk spread wider.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 12 -sink_clustering_max_diameter 30 -buf_list $::env(CTS_BUF_LIST)]
+# CTS_EXTRA_ARGS adds flags for a trial run
+if {[info exists ::env(CTS_EXTRA_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_EXTRA_ARGS)
+}
