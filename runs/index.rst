@@ -158,6 +158,16 @@ it. Area is standard-cell area without fill.
      - 0
      - 3,385 um2
      - `tile-r7 <tile-r7.rst>`_
+   * - tile-r8
+     - tile
+     - GDS, ECO; signoff with every check
+     - +0.34 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 3,380.8 um2 (51.6% of the core)
+     - `tile-r8 <tile-r8.rst>`_
    * - top-r5
      - top
      - GDS; signoff without DRC and function checks
@@ -188,3 +198,23 @@ it. Area is standard-cell area without fill.
      - 1 (M9 width, 198 of 986 windows)
      - 3,395 um2 of the top's own cells
      - `top-r8 <top-r8.rst>`_
+   * - top-r9
+     - top
+     - global route (clock balance and repair margins, tile-r7 views)
+     - -32.3 ps at global route (scan enables); -20.9 ps functional
+     - -121 ps
+     - +20.0 ps (flow)
+     - 0
+     -
+     -
+     - `top-r9 <top-r9.rst>`_
+   * - top-r10
+     - top
+     - detailed route (tile-r8 views, balanced clock tree)
+     - -17.9 ps at global route
+     - -33 ps
+     - +20.0 ps (flow)
+     - 0
+     - 15 router violations after 25 passes
+     -
+     - `top-r10 <top-r10.rst>`_

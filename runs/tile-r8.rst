@@ -60,8 +60,12 @@ and put a BUFx6f at the centre of its 20 far loads,
    slew split: 1 nets with pins over their limit
    slew split: net3737, 40 loads, the far 20 on slew_split_1 at (12.14, 48.96) um
 
-but its detailed route on the whole routed tile, at 3 threads beside the top's global route,
-had not finished after 20 minutes and was stopped to give the top's detailed route the machine.
+but its detailed route did not keep the tile's wiring: after the incremental global route it
+assigned tracks to every wire of the tile again (147,614 vertical and 106,713 horizontal), that
+is a whole detailed route, at 3 threads beside the top's routing. Two such runs, of 20 and 9
+minutes, were stopped to give the top's detailed route the machine. Keeping the routed wires
+(the router's ECO mode, or the guide's recipe of destroying only the touched nets' wires before
+``global_route -end_incremental``, which the script follows) needs a closer look.
 Two earlier tries stopped at once: the first locked the fillers before removing them, so the
 legalizer found no site (DPL-0036), and the second named routing layers the way the router no
 longer takes (DRT-0509). The slew item stays open for tile-r8.

@@ -84,7 +84,7 @@ dict for {name flag} $touched {
 }
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_split_drc.rpt -verbose 0
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_split_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -13,14 +13,14 @@ allocation, the predictor, event capture, the grant merge and the register port.
 The routed top of run top-r8 with its eight tiles (M2 to M7, M7 violet). The buses between the
 bands cross the tiles on M7, and the white square is the thermal keep-out.
 
-**Status: not signed off.** The row tile is signed off: run tile-r7 after its threshold-voltage
-ECO gives `SIGNOFF PASS miq_tile` with every check run. The top is routed with no router
-violations (run top-r8), and a whole `signoff run` of it passes 25 checks, among them its drop, hold, structure, crossing, LVS, equivalence and
-gate-level checks, but misses setup by 75 ps on the row-write bundle, the port-register skew
-(94 ps against 55.6), slew at 54 pins, one DRC rule (the widened M9 strap at the keep-out) and
-flat hold inside the tiles at FF (-33 ps); every open item is in `signoff/pending` with its
-cause. `ENTRIES` is 96, the low end of its range: the block places
-220,274 cells (8 x 24,154 in the tiles, 27,042 in the top) against the estimate of about 206,000.
+**Status: not signed off.** The row tile of run tile-r8 (116.10 x 58.05 um, 51.6% of its core)
+passes 25 of sign-off's checks after its threshold-voltage ECO, setup +0.34 ps and hold +7.6 ps
+among them; one net leaves five pins 6.4 ps over the slew limit at FF, and the ECO stage that
+gives it a second driver (`make tile-split`) did not finish in this session. The top of run
+top-r10, built with tile-r8's views, a clock tree balanced for its port registers and the repair
+margins that top-r8 and top-r9 called for, was in detailed routing at this commit (15 router violations left at the tiles' edges after 25 passes); until its sign-off is recorded the top's figures below are those of run top-r8. Every open item is in
+`signoff/pending` with its figure and cause. `ENTRIES` is 96, the low end of its range: the
+block places 220,274 cells in runs top-r8 and tile-r7 (8 x 24,154 in the tiles, 27,042 in the top) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -29,13 +29,13 @@ changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +6.0 ps | tile-r7 with ECO, signoff |
-| `clk_core` hold at FF, tile | 8 ps uncertainty | +7.5 ps | tile-r7 with ECO, signoff |
+| `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +0.34 ps | tile-r8 with ECO, signoff |
+| `clk_core` hold at FF, tile | 8 ps uncertainty | +7.6 ps | tile-r8 with ECO, signoff |
 | `clk_core` setup at SS, top | as above | -75.1 ps at 17 endpoints, `u_alloc.wr_tag[4]` to `u_tile0` | top-r8, signoff without DRC |
 | `clk_core` hold at FF, top | as above | +2.3 ps | top-r8, signoff without DRC |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
-| tile outline and utilization | 2:1 at 52% | 120.96 x 60.48 um, 47.9% (3,385.1 um2 of cells in a core of 7,120.9) | tile-r7 with ECO, signoff |
+| tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.6% (3,380.8 um2 of cells in a core of 6,552.7) | tile-r8 with ECO, signoff |
 | channels between tiles | at most 12 um | 11.95 um between columns, 4 um between rows | top-r8, floorplan check |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r7, top-r8, signoff routing |
 | SLVT share | at most 32% of cells | 25.12% of the tile, 23.54% of the whole block | tile-r7 with ECO, top-r8, `make vt-share` |
@@ -43,10 +43,11 @@ changes need a reason from a report, a review or a failing test.
 | top's own IR drop at virus power | 1.8% (the top's share) | 1.25% VDD, 1.29% VSS | top-r8, signoff ir |
 | scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 | tile-r7, top-r8, `make scan-sim-top` |
 | cells | about 206,000 placed in all | 220,274 (8 x 24,154 in the tiles, 27,042 in the top) | tile-r7, top-r8, signoff size |
-| tile IR drop at virus power | 0.6% (the tile's share) | 0.35% VDD, 0.27% VSS | tile-r7 with ECO, signoff ir |
+| tile IR drop at virus power | 0.6% (the tile's share) | 0.30% on the worse rail | tile-r8 with ECO, signoff ir |
 | virus power | reported | tile 8.43 mW, whole block 86.2 mW at FF | tile-r7, top-r8 signoff power |
-| DRC and LVS, tile | no class beyond a stock block's | 0 markers, LVS pass | tile-r7 with ECO, signoff |
-| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 38.3 ps, 32.7 ps | tile-r7 with ECO, signoff |
+| DRC and LVS, tile | no class beyond a stock block's | 0 markers on 36 of 72 windows, LVS pass | tile-r8 with ECO, signoff |
+| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 34.0 ps, 21.1 ps | tile-r8 with ECO, signoff |
+| data slew, tile | 320 ps (Liberty) | 5 pins of one net at 321.8 to 326.4 ps at FF | tile-r8 with ECO, signoff electrical |
 | clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 147.7 ps at one register, 94.1 ps | top-r8, signoff clocks |
 | DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC one marker (M9 wider than 2 um at the keep-out strap) on 198 of 986 windows | top-r8, signoff |
 
@@ -64,7 +65,8 @@ the project's sign-off tool, on the path. `make model` also needs Debian's `rumu
 | `make model` | the two Murphi models of the ordering protocol |
 | `make tile-gds tile-views` | the tile to GDS, with its LEF and a Liberty view per corner |
 | `make top-gds` | the top with its eight tiles to GDS |
-| `make tile-eco` | the threshold-voltage ECO of the routed tile against signoff's parasitics, to GDS in the variant `eco` |
+| `make tile-eco`, `make top-eco` | the threshold-voltage ECO of the routed tile or top against signoff's parasitics, to GDS in the variant `eco` |
+| `make tile-split` | a second driver for tile nets still over the slew limit after the ECO, in the variant `split` (not part of `make signoff`: its detailed route reroutes the whole tile) |
 | `make top-grt` | the top to global route, the stage to judge before detailed routing |
 | `make top-congestion` | global route of the placed top with its own settings, for the congestion report |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours) |
