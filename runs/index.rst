@@ -210,11 +210,11 @@ it. Area is standard-cell area without fill.
      - `top-r9 <top-r9.rst>`_
    * - top-r10
      - top
-     - detailed route (tile-r8 views, balanced clock tree)
-     - -17.9 ps at global route
-     - -33 ps
-     - +20.0 ps (flow)
+     - GDS, ECO; whole signoff run
+     - -12.5 ps
+     - -13.1 ps
+     - -2.6 ps
      - 0
-     - 15 router violations after 25 passes
-     -
+     - 0 (198 of 986 windows); 4 router shorts at the tiles' abstract
+     - 3,677 um2 of the top's own cells
      - `top-r10 <top-r10.rst>`_
