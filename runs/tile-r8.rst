@@ -30,7 +30,7 @@ signoff                        +0.34 / +7.6 ps         25 checks pass; electrica
 
 Sign-off's other figures: 24,098 placed cells, 3,380.8 um2 of cells in a core of 6,552.7 um2
 (51.6%), clock slew at TT 34.0 ps (limit 60), port-register skew 21.1 ps (limit 55.6), static
-drop at virus power 0.30% (the tile's share is 0.6%), 8.41 mW at FF, DRC 0 over the deck on 36
+drop at virus power 0.28% on VDD and 0.30% on VSS (the tile's share is 0.6%), 8.41 mW at FF, DRC 0 over the deck on 36
 of the die's 72 windows, LVS, gate-level simulation, equivalence and mutants passing.
 
 .. code-block:: text
@@ -40,6 +40,14 @@ of the die's 72 windows, LVS, gate-level simulation, equivalence and mutants pas
            fail slew/shift/FF: 5 pins over; worst _32605_/B 0.3264 ns (at most 0.32), _32710_/B 0.3261 ns (at most 0.32)
    SIGNOFF FAIL miq_tile (not signed off): 25 passed; failed: electrical; not applicable: frozen,
    macros, antenna, rebuilt, levels, goals, faults, record
+
+Static drop on VDD and VSS at the virus's power:
+
+.. image:: img/tile_r8_ir_vdd.png
+   :width: 300
+
+.. image:: img/tile_r8_ir_vss.png
+   :width: 300
 
 Diagnosis
 ---------

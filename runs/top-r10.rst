@@ -77,7 +77,27 @@ the worse rail against 1.8), ``power`` (86.2 mW at FF on the virus), ``structure
 
 The first of these runs carried the pending rows of top-r8, so ``clocks`` and ``drc`` failed on
 rows under which nothing failed any more; the rows were brought up to date and the run repeated
-(@@SECOND@@).
+with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN miq (not signed off): 25 passed; open: routing, slack, electrical, levels; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on the same databases pass apart from flat timing: the scan shift
+simulation (71 chains, 24,242 flops), the drop at each tile instance, the SLVT share (23.59% of
+221,744 cells), the four-state run, and the floorplan checks of the routed tile and top.
+
+The drop at each tile instance (``make ir-per-instance``, the top's voltage at the instance's
+supply pins plus the tile's own worst drop, at 1.25 times the virus's power) is at most 1.01% on
+VDD (``u_tile2``) and 1.00% on VSS (``u_tile3``) against 3%. Static drop of the top at the virus's
+power, VDD and VSS (``scripts/ir_map.py`` on sign-off's maps; the tiles are blank):
+
+.. image:: img/top_r10_ir_vdd.png
+   :width: 300
+
+.. image:: img/top_r10_ir_vss.png
+   :width: 300
 
 Flat timing (``make flat-timing``, both netlists with sign-off's SPEF of each level):
 

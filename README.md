@@ -18,7 +18,7 @@ passes 25 of sign-off's checks after its threshold-voltage ECO, setup +0.34 ps a
 among them; one net leaves five pins 6.4 ps over the slew limit at FF, and the ECO stage that
 gives it a second driver (`make tile-split`) did not finish in this session. The top of run
 top-r10, built with tile-r8's views, a clock tree balanced for its port registers and the repair
-margins that top-r8 and top-r9 called for, is routed and through its threshold-voltage ECO, and a whole `signoff run --record` of it passes 23 checks, among them the port-register skew (44.8 ps against 55.6) and clock slew, DRC on its sample of windows, LVS, the drop (1.27%), structure, crossings, equivalence and gate-level simulation. It misses setup by 12.5 ps at two endpoints and hold by 2.6 ps at one, leaves two pins over the slew limit, and its router reports four shorts between top wires and the tiles' abstract at the tiles' edges (LVS finds none); `levels` fails with the tile's own slew item. The project's flat timing misses by 14.2 ps of setup and 4.0 ps of hold. Every open item is in
+margins that top-r8 and top-r9 called for, is routed and through its threshold-voltage ECO, and a whole `signoff run --record` of it gives `SIGNOFF OPEN miq`: 25 checks pass, among them the port-register skew (44.8 ps against 55.6) and clock slew, DRC on its sample of windows, LVS, the drop (1.27%), structure, crossings, equivalence and gate-level simulation, and four stay open: setup misses by 12.5 ps at two endpoints and hold by 2.6 ps at one, two pins stay over the slew limit, the router reports four shorts between top wires and the tiles' abstract at the tiles' edges (LVS finds none), and `levels` fails with the tile's own slew item. The project's flat timing misses by 14.2 ps of setup and 4.0 ps of hold; its other own checks pass. Every open item is in
 `signoff/pending` with its figure and cause. `ENTRIES` is 96, the low end of its range: the
 block places 221,744 cells (8 x 24,098 in the tiles, 28,960 in the top) against the estimate of about 206,000.
 
@@ -36,15 +36,15 @@ changes need a reason from a report, a review or a failing test.
 | flat timing, both levels | as above | setup -14.2 ps at SS (row write into `u_tile7`), hold -4.0 ps at FF (4 endpoints behind the tiles' outputs); shift passes setup, misses hold by 3.3 ps at FF | top-r10 and tile-r8, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
-| tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.6% (3,380.8 um2 of cells in a core of 6,552.7) | tile-r8 with ECO, signoff |
+| tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.6% (3,380.8 um2 of cells in a core of 6,552.7; 51.97% with taps, by the floorplan check) | tile-r8 with ECO, signoff and `make tile-final-check` |
 | channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r10, floorplan check |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r8, top-r10, signoff routing |
 | SLVT share | at most 32% of cells | 25.35% of the tile, 23.59% of the whole block (221,744 cells) | tile-r8 and top-r10 with ECO, `make vt-share` |
-| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.12% VDD (`u_tile2`), 0.94% VSS (`u_tile3`) | top-r8 and tile-r7, `make ir-per-instance` |
-| top's own IR drop at virus power | 1.8% (the top's share) | 1.27% on the worse rail | top-r10, signoff ir |
-| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 | tile-r7, top-r8, `make scan-sim-top` |
+| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.01% VDD (`u_tile2`), 1.00% VSS (`u_tile3`) | top-r10 and tile-r8, `make ir-per-instance` |
+| top's own IR drop at virus power | 1.8% (the top's share) | 1.27% VDD, 1.12% VSS | top-r10, signoff ir |
+| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r8, top-r10, `make scan-sim-top` |
 | cells | about 206,000 placed in all | 221,744 (8 x 24,098 in the tiles, 28,960 in the top) | tile-r8, top-r10, signoff size |
-| tile IR drop at virus power | 0.6% (the tile's share) | 0.30% on the worse rail | tile-r8 with ECO, signoff ir |
+| tile IR drop at virus power | 0.6% (the tile's share) | 0.28% VDD, 0.30% VSS | tile-r8 with ECO, signoff ir |
 | virus power | reported | tile 8.41 mW, whole block 86.2 mW at FF | tile-r8, top-r10 signoff power |
 | DRC and LVS, tile | no class beyond a stock block's | 0 markers on 36 of 72 windows, LVS pass | tile-r8 with ECO, signoff |
 | clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 34.0 ps, 21.1 ps | tile-r8 with ECO, signoff |
