@@ -41,6 +41,14 @@ of the die's 72 windows, LVS, gate-level simulation, equivalence and mutants pas
    SIGNOFF FAIL miq_tile (not signed off): 25 passed; failed: electrical; not applicable: frozen,
    macros, antenna, rebuilt, levels, goals, faults, record
 
+With the slew item in ``signoff/pending`` (``miq_tile:electrical``) a second whole run with
+``--record``, on the same database, gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN miq_tile (not signed off): 25 passed; open: electrical; not applicable: frozen,
+   macros, antenna, rebuilt, levels, goals, faults, record
+
 Static drop on VDD and VSS at the virus's power:
 
 .. image:: img/tile_r8_ir_vdd.png
