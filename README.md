@@ -14,8 +14,8 @@ The routed top of run top-r10 with its eight tiles (M2 to M7, M7 violet). The bu
 bands cross the tiles on M7, and the white square is the thermal keep-out.
 
 **Status: not signed off.** The row tile of run tile-r8 (116.10 x 58.05 um, 51.6% of its core)
-passes 25 of sign-off's checks after its threshold-voltage ECO, setup +0.34 ps and hold +7.6 ps
-among them; one net leaves five pins 6.4 ps over the slew limit at FF, and the ECO stage that
+passes 25 of sign-off's checks after its threshold-voltage ECO (`SIGNOFF OPEN miq_tile`), setup
++0.34 ps and hold +7.6 ps among them; one net leaves five pins 6.4 ps over the slew limit at FF, and the ECO stage that
 gives it a second driver (`make tile-split`) did not finish in this session. The top of run
 top-r10, built with tile-r8's views, a clock tree balanced for its port registers and the repair
 margins that top-r8 and top-r9 called for, is routed and through its threshold-voltage ECO, and a whole `signoff run --record` of it gives `SIGNOFF OPEN miq`: 25 checks pass, among them the port-register skew (44.8 ps against 55.6) and clock slew, DRC on its sample of windows, LVS, the drop (1.27%), structure, crossings, equivalence and gate-level simulation, and four stay open: setup misses by 12.5 ps at two endpoints and hold by 2.6 ps at one, two pins stay over the slew limit, the router reports four shorts between top wires and the tiles' abstract at the tiles' edges (LVS finds none), and `levels` fails with the tile's own slew item. The project's flat timing misses by 14.2 ps of setup and 4.0 ps of hold; its other own checks pass. Every open item is in
