@@ -114,3 +114,6 @@ foreach {side spec} $ends {
   }
   puts [format "event registers: %d set on the rows at the center band's %s end" $placed $side]
 }
+
+# The row-write bundle's launch registers are set in the same step
+source [file join [file dirname [info script]] write_launch.tcl]
