@@ -27,8 +27,8 @@ miq_tile,excepted_endpoints,0
 miq_tile,exceptions,2
 miq_tile,hold_slack_ns,0.007247
 miq_tile,period_ns,1.111
-miq_tile,power_mw,8.77693
-miq_tile,setup_slack_ns,0.000826
+miq_tile,power_mw,8.77686
+miq_tile,setup_slack_ns,0.011499
 miq_tile,synth_cells,23277
 miq_tile,timed_endpoints,11416
-miq_tile,wire_length_um,278939
+miq_tile,wire_length_um,278938
