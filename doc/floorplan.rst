@@ -212,6 +212,30 @@ placement, the wakeup and store-address registers on free sites of the rows at t
 end, beside their ports, within 6 um of the die's edge, and the flush registers with the
 registered core reset at its west end, and fixes them; the rest is placed around them.
 
+Row-write launch registers
+--------------------------
+
+Each bit of the row-write bundle goes to the same pin of all eight tiles, and those pins face all
+three bands: the north band (T0, T1), the center band (T2 to T5) and the south band (T6, T7). A
+launch register in the center band therefore reaches every tile pin over one crossing at most, and
+one at the midpoint of its pins' x span is at most 64 um from either column. Left to the placer,
+run top-r13 put the 40 ``wr_tag`` registers at the center band's east end (x = 243 to 254 um),
+drawn there by the wakeup compare of the captured tags beside the event registers, and
+``wr_tag[7]`` then reached ``u_tile0``'s pin at x = 28 um over 203 um of band and a crossing; the
+four ``wr_valid`` registers stood in the north band, two crossings from T6 and T7. The tree's
+repair ended at -47.8 ps into ``u_tile6`` and global route at -56.5 ps, while the ``wr_tag``
+registers had 786 ps to spare at their D inputs (they copy the captured dispatch tags) and the
+``wr_valid`` ones 154 ps.
+
+``flow/miq/write_launch.tcl`` (run from the same hook as the event registers) therefore sets each
+``wr_tag`` register on the free site nearest the band's middle row, and each ``wr_valid`` register
+on the one nearest its north edge, at the midpoint of the x span of the eight tile pins that it
+drives, and fixes them. The other registers of the bundle are left to the placer: their slack at
+the tiles was positive, and moving the 192 payload registers out of the north band would add that
+many wires over the north tiles. In run top-r14 the tree's repair then ended with the bundle at
++27.1 ps (``wr_tag``) and +29.4 ps (``wr_valid``) at the tile pins, where top-r13 had -47.8 and
+-33.6 ps.
+
 Bumps
 -----
 

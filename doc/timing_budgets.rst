@@ -57,16 +57,26 @@ the tile side and 170 ps on the top side.
 Row writes, events and reset
 ----------------------------
 
-The row write bundle leaves the north band's flops at E1 and must be written at E2. The farthest
-tile pins are those of T6 and T7, which face the south band: about 280 um down the die and up to
-130 um along the band, so about 410 um in all. At the plan's rate of 220 ps for 450 um, the clock
-to Q, the route out of the band and the wire come to 330 ps, so the top can deliver the bundle
-at 35% (389 ps) only if it drives the eight tiles from repeated trunks rather than one net. The
-first budget was 40%, and the first routed tile, at 112 entries, then missed setup by 45 ps from
-``wr_entry`` through the row select (a 7-bit compare that fans out to all 241 state bits of a row
-at that size) and by 33 ps from ``wr_tag`` through the same-cycle wakeup match. Those paths can't
-move out of the tile, because the row is written at E2 with the events of that cycle, so the share
-moved to the tile.
+The row write bundle leaves its launch registers at E1 and must be written at E2. The plan put
+those registers in the north band, where the farthest tile pins are those of T6 and T7, which face
+the south band: about 280 um down the die and up to 130 um along the band, so about 410 um in all.
+At the plan's rate of 220 ps for 450 um, the clock to Q, the route out of the band and the wire
+come to 330 ps, so the top can deliver the bundle at 35% (389 ps) only if it drives the eight tiles
+from repeated trunks rather than one net. The first budget was 40%, and the first routed tile, at
+112 entries, then missed setup by 45 ps from ``wr_entry`` through the row select (a 7-bit compare
+that fans out to all 241 state bits of a row at that size) and by 33 ps from ``wr_tag`` through the
+same-cycle wakeup match. Those paths can't move out of the tile, because the row is written at E2
+with the events of that cycle, so the share moved to the tile.
+
+On the routed tile (tile-r10) the ``wr_*`` pins' setup arcs at SS reach 471.7 ps behind the tile's
+clock pin, so the tile keeps the share it was given, and the top's side had to be fixed. In run
+top-r13 the placer put the ``wr_tag`` registers at the center band's east end and the ``wr_valid``
+ones in the north band, and the bundle missed by 56.5 ps at global route, into ``u_tile0`` over
+203 um of band and a crossing. The registers that missed are now set in the center band at the
+midpoint of their pins (``doc/floorplan.rst``, row-write launch registers), from where every tile
+is one crossing and at most 64 um of band away: about 190 um, or 93 ps at the plan's rate, after
+the clock to Q. The payload and the other fields stay where the placer puts them, in the north
+band, with positive slack at every tile (top-r14).
 
 The events (wakeup, store address and flush) are captured at the center band's east and west ends
 and broadcast up and down both columns. The farthest pins are those of T0 and T1, which face the

@@ -192,6 +192,23 @@ foreach {check limit} {setup max hold min} {
     }
 }
 
+# The tile's port budgets as the flat run meets them, in the functional mode: the table goes
+# beside the report, with the suffix _ports (scripts/port_budgets.tcl, doc/timing_budgets.rst).
+if {$mode eq "func"} {
+    source [file join [file dirname [info script]] port_budgets.tcl]
+    set reference [get_cells -of_objects [get_pins [dict get $::flat_reference clk_core]]]
+    set ports [open [file rootname $::env(FLAT_REPORT)]_ports.txt w]
+    port_budgets [dict get $periods $mode] [get_full_name $reference]/CLK $ports
+    close $ports
+    set ports [open [file rootname $::env(FLAT_REPORT)]_ports.txt]
+    foreach line [lrange [split [read $ports] "\n"] 1 end] {
+        if {[llength $line] >= 5} {
+            lappend figures "flat_port_[string trimright [lindex $line 0] _]_margin_ps_${mode}_$corner [lindex $line 4]"
+        }
+    }
+    close $ports
+}
+
 set report [open $::env(FLAT_REPORT) w]
 foreach figure $figures {
     puts "FIGURE $figure"

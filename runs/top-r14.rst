@@ -1,0 +1,112 @@
+Run top-r14: the row-write bundle launched from the center band
+================================================================
+
+top-r14 is the top part of the keyed ``make signoff SIGNOFF_ARGS=--record`` started at commit
+d2b92ee, at 12 threads for the top's flow, with tile-r10's final views. The tile's steps were kept
+by their keys (tile-r10's databases), and its sign-off ran again beside the top's synthesis and
+placement: ``SIGNOFF PASS miq_tile``, 27 checks passed, setup +11.50 ps, hold +7.25 ps, which
+``--record`` wrote to ``runs/signoff.csv``.
+
+Diagnosis from top-r13
+----------------------
+
+top-r13 ended global route at -56.5 ps on the row-write bundle. Its tree-stage database, read with
+the final tile views and placement parasitics, gave the worst ``wr_*`` path into each tile:
+
+.. code-block:: text
+
+   u_tile0 -29.7 ps  u_tile1 +20.3  u_tile2 +24.1  u_tile3 +117.2
+   u_tile4 +21.5     u_tile5 +104.3 u_tile6 -47.8  u_tile7 -24.5 (wr_valid[0])
+
+   u_alloc.wr_tag[7]$_DFF_P_/CLK   429.5   launch clock (regs tree)
+   u_alloc.wr_tag[7]$_DFF_P_/QN    518.3   flop at (249.5, 177.5) um, center band, east end
+   place21300 (231.4, 177.7) -> _24546_ (155.9, 177.7) -> place16394 (48.8, 181.2)
+   bus_rep24666/Y (28.0, 183.3)    763.3
+   u_tile0/wr_tag[7]               869.9   pin at (28.0, 305.8) um, 106.6 ps of M7, 322.8 ps slew
+   required                        840.2   slack -29.7 ps
+
+Every ``wr_tag`` register stood at x = 243 to 254 um in the center band, beside the wakeup and
+store-address registers at its east end, while the eight pins of ``wr_tag[7]`` lie at x = 28 and
+154 um. The registers copy the captured dispatch tags and had 786 ps to spare at their D inputs;
+the captured tags meet the wakeup tags in the same-cycle match beside the event registers, and
+the placer drew the copies there with them. The ``wr_valid`` registers stood in the north band, two
+crossings from T6 and T7, with 154 ps to spare at D.
+
+.. list-table:: Launch registers of the bundle in top-r13 (tree stage, placement parasitics)
+   :header-rows: 1
+
+   * - registers
+     - where
+     - worst slack at D
+     - worst slack at the tile pins
+   * - ``wr_tag`` (40)
+     - center band, x 243 to 254 um
+     - +786 ps
+     - -47.8 ps
+   * - ``wr_valid`` (4)
+     - north band
+     - +154 ps
+     - -33.6 ps
+   * - ``wr_payload`` (192)
+     - north band
+     - +760 ps
+     - +5.8 ps
+   * - ``wr_entry`` (28)
+     - center band, x 136 to 148 um
+     - +96 ps
+     - +21.3 ps
+   * - ``wr_dep_index`` (24), ``wr_dep_valid`` (4), ``wr_port`` (8), ``wr_tag_ready`` (4)
+     - north band
+     - +21.9 ps at least
+     - +36.7 ps at least
+
+Fix
+---
+
+``flow/miq/write_launch.tcl``, run with the event registers before the first placement, sets each
+``wr_tag`` register on the free site nearest the center band's middle row and each ``wr_valid``
+register nearest its north edge, at the midpoint of the x span of its eight tile pins, and fixes
+them (``doc/floorplan.rst``, row-write launch registers). From the center band every tile is one
+crossing away at most.
+
+.. code-block:: text
+
+   row-write launch registers: 40 of u_alloc.wr_tag... set in the center band, at most 0.9 um from their spot
+   row-write launch registers: 4 of u_alloc.wr_valid... set in the center band, at most 1.5 um from their spot
+
+Stages
+------
+
+.. code-block:: text
+
+   bus repeaters: 3493 BUFx12f_ASAP7_75t_L on 1939 nets that cross a tile
+   balance: final, mean 440.8 ps over 2299 registers, port registers 399.7 to 474.8 ps (591)
+   4_cts repair, setup:  final ... -11.444 ps ... 7 endpoints ... u_tile6/ev_sta_index[9]
+   4_cts repair, hold:   Inserted 3742 hold buffers (+20.0 ps)
+   global route:         M7 23.83%, total 18.70%, no overflow, 975,180 um
+   5_1_grt repair_design: 2637 buffers in 1670 nets
+   5_1_grt repair_timing: final ... -10.994 ps ... -11.0 ps end TNS, 5 endpoints ... u_tile6/ev_sta_index[3]
+
+.. list-table:: The bundle at the tree stage (placement parasitics, final tile views)
+   :header-rows: 1
+
+   * - tile pins
+     - top-r13
+     - top-r14
+   * - ``wr_tag``
+     - -47.8 ps (u_tile6)
+     - +27.1 ps (u_tile1)
+   * - ``wr_valid``
+     - -33.6 ps
+     - +29.4 ps (u_tile6)
+   * - ``wr_payload``
+     - +5.8 ps
+     - +15.7 ps (u_tile7)
+   * - ``ev_sta``
+     - not the worst
+     - -14.1 ps (u_tile6)
+
+The bundle left the worst paths. What remains at global route is the store-address bus into
+``u_tile6``: its register at the center band's east end (x = 281 um) reaches the south band over
+a crossing at x = 254 um, and a BUFx16f there drives 122 um of the south band west to the pin at
+x = 129 um unrepeated.
