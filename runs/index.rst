@@ -268,3 +268,13 @@ it. Area is standard-cell area without fill.
      -
      -
      - `top-r13 <top-r13.rst>`_
+   * - top-r14
+     - top
+     - global route, then detailed routing (row-write launch registers in the center band; with tile-r10)
+     - -11.0 ps after global route (store-address bus into u_tile6); -11.4 ps after the tree
+     - -11.0 ps (endpoints)
+     - +20.0 ps (flow, after the tree)
+     - 0
+     -
+     -
+     - `top-r14 <top-r14.rst>`_
