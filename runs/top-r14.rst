@@ -86,6 +86,7 @@ Stages
    global route:         M7 23.83%, total 18.70%, no overflow, 975,180 um
    5_1_grt repair_design: 2637 buffers in 1670 nets
    5_1_grt repair_timing: final ... -10.994 ps ... -11.0 ps end TNS, 5 endpoints ... u_tile6/ev_sta_index[3]
+   5_1_grt hold:          Inserted 352 hold buffers (+20.0 ps)
 
 .. list-table:: The bundle at the tree stage (placement parasitics, final tile views)
    :header-rows: 1
@@ -110,3 +111,10 @@ The bundle left the worst paths. What remains at global route is the store-addre
 ``u_tile6``: its register at the center band's east end (x = 281 um) reaches the south band over
 a crossing at x = 254 um, and a BUFx16f there drives 122 um of the south band west to the pin at
 x = 129 um unrepeated.
+
+Detailed routing
+----------------
+
+Detailed routing started at 20:31 from the global route above, at 12 threads. Its first pass left
+15,842 violations, the first optimization iteration 4,858, and from the 17th iteration on about 20
+remained, at 2 to 3 minutes an iteration.

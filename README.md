@@ -16,13 +16,15 @@ bands cross the tiles on M7, and the white square is the thermal keep-out.
 **Status: not signed off.** The row tile is signed off: run tile-r10, the tile part of the keyed
 `make signoff` from an empty build folder (116.10 x 58.05 um, 51.9% of its core, after both its
 ECOs), gives `SIGNOFF PASS miq_tile` with setup +11.50 ps, hold +7.25 ps and a worst data slew of
-267.9 ps. The top's part of that run has not reached sign-off: run top-r12 (planned repeaters on
-every bus that crosses a tile, M7's estimate set to a bus wire's capacitance) was stopped at
-global route with the event buses into `u_tile7` some 200 ps short, and run top-r13, which also
-sets the event registers at the center band's ends, ended global route with no overflow and setup
-56.5 ps short at 17 endpoints of the row-write bundle (`u_tile0/wr_tag[7]`), where its trial with
-the tile's early views ended at +19.6 ps (`runs/top-r12.rst`, `runs/top-r13.rst`); it had not
-been routed in detail when this README was written. The top's figures below are still those of run top-r11 (built with tile-r8's abstract
+267.9 ps, and it gave the same verdict again inside the top's run top-r14. The top has not
+reached sign-off since top-r11. Runs top-r12 and top-r13 (planned repeaters on every bus that
+crosses a tile, M7 estimated as a bus wire, the event registers set at the center band's ends)
+ended global route 200 ps and then 56.5 ps short, the latter on the row-write bundle, whose
+`wr_tag` registers the placer had put at the center band's east end (`runs/top-r12.rst`,
+`runs/top-r13.rst`). Run top-r14 sets those registers, and the `wr_valid` ones, in the center band
+at the midpoint of their tile pins: it ended global route with no overflow and setup 11.0 ps short
+at 5 endpoints of the store-address bus into `u_tile6`, and its detailed routing was still running
+when this README was written (`runs/top-r14.rst`). The top's figures below are still those of run top-r11 (built with tile-r8's abstract
 and views, judged with tile-r9's, after both ECOs), which gives `SIGNOFF FAIL miq`: 24 checks pass,
 among them hold (+4.3 ps), clocks (port-register skew 40.6 ps), routing (0 router violations), DRC
 on its sample of windows, LVS, equivalence and gate-level simulation; setup misses by 98.1 ps at 6
