@@ -32,6 +32,10 @@ TOP_RC_INPUTS     = signoff/miq.toml signoff/miq.flow.toml signoff/miq.limits.to
 SIGNOFF_INPUTS    = signoff rtl tb constraints designs
 TOP_BASE          = $(abspath $(BUILD))/miq/results/asap7/miq/base
 SUB               = $(MAKE) --no-print-directory
+# The ECO steps finish with 'do-6_report do-gds', whose GDS merge reads the report's DEF. Under
+# the -j2 that runs the tile's sign-off beside the top's layout, the two ran side by side and the
+# merge found no DEF (top-r14), so these steps run serially.
+SERIAL            = $(SUB) -j1
 
 # Files of one ORFS stage of a level, for KEYED_TOUCH: $(1) work folder, $(2) design, $(3) prefix
 stage_files = $(foreach d,results logs reports,$(1)/$(d)/asap7/$(2)/base/$(3)*)
@@ -57,10 +61,10 @@ define tile_layout_steps
 	  $(KEYED) tile-gds tile-route $(TILE_BASE)/6_final.gds -- $(TILE_INPUTS) -- $(SUB) tile-gds
 	$(KEYED) tile-rc tile-gds $(BUILD)/signoff/miq_tile_route/report.json -- $(TILE_RC_INPUTS) -- $(SUB) signoff-tile-parasitics
 	KEYED_TOUCH="$(ECO_RESULTS)/*" \
-	  $(KEYED) tile-eco tile-rc $(ECO_RESULTS)/6_final.gds -- $(TILE_ECO_INPUTS) -- $(SUB) tile-eco
+	  $(KEYED) tile-eco tile-rc $(ECO_RESULTS)/6_final.gds -- $(TILE_ECO_INPUTS) -- $(SERIAL) tile-eco
 	$(KEYED) tile-eco-rc tile-eco $(BUILD)/signoff/miq_tile_eco/report.json -- $(TILE_RC_INPUTS) -- $(SUB) signoff-tile-eco-parasitics
 	KEYED_TOUCH="$(ROUTE_ECO_RESULTS)/*" \
-	  $(KEYED) tile-reco tile-eco-rc $(ROUTE_ECO_RESULTS)/miq_tile_typical.lib -- $(TILE_RECO_INPUTS) -- $(SUB) tile-route-eco tile-route-eco-views
+	  $(KEYED) tile-reco tile-eco-rc $(ROUTE_ECO_RESULTS)/miq_tile_typical.lib -- $(TILE_RECO_INPUTS) -- $(SERIAL) tile-route-eco tile-route-eco-views
 endef
 
 # The top by ORFS stage, against the tile's final views, then its ECOs
@@ -80,13 +84,13 @@ define top_layout_steps
 	KEYED_TOUCH="$(call stage_files,$(TOP_WORK),miq,5_[2-9])" \
 	  $(KEYED) top-route top-grt $(TOP_BASE)/5_route.odb -- $(TOP_INPUTS) -- $(TOP_STAGE_FLOW) route
 	KEYED_TOUCH="$(call stage_files,$(TOP_WORK),miq,6_)" \
-	  $(KEYED) top-gds top-route $(TOP_BASE)/6_final.gds -- $(TOP_INPUTS) -- $(SUB) top-gds TILE_VIEWS=$(abspath $(TILE_FINAL))
+	  $(KEYED) top-gds top-route $(TOP_BASE)/6_final.gds -- $(TOP_INPUTS) -- $(SERIAL) top-gds TILE_VIEWS=$(abspath $(TILE_FINAL))
 	$(KEYED) top-rc top-gds $(BUILD)/signoff/miq_route/report.json -- $(TOP_RC_INPUTS) -- $(SUB) signoff-top-parasitics
 	KEYED_TOUCH="$(TOP_ECO_RESULTS)/*" \
-	  $(KEYED) top-eco top-rc $(TOP_ECO_RESULTS)/6_final.gds -- $(TOP_ECO_INPUTS) -- $(SUB) top-eco
+	  $(KEYED) top-eco top-rc $(TOP_ECO_RESULTS)/6_final.gds -- $(TOP_ECO_INPUTS) -- $(SERIAL) top-eco
 	$(KEYED) top-eco-rc top-eco $(BUILD)/signoff/miq_eco/report.json -- $(TOP_RC_INPUTS) -- $(SUB) signoff-top-eco-parasitics
 	KEYED_TOUCH="$(TOP_ROUTE_ECO_RESULTS)/*" \
-	  $(KEYED) top-reco top-eco-rc $(TOP_ROUTE_ECO_RESULTS)/6_final.gds -- $(TOP_RECO_INPUTS) -- $(SUB) top-route-eco
+	  $(KEYED) top-reco top-eco-rc $(TOP_ROUTE_ECO_RESULTS)/6_final.gds -- $(TOP_RECO_INPUTS) -- $(SERIAL) top-route-eco
 endef
 
 .PHONY: signoff-layouts
