@@ -117,4 +117,40 @@ Detailed routing
 
 Detailed routing started at 20:31 from the global route above, at 12 threads. Its first pass left
 15,842 violations, the first optimization iteration 4,858, and from the 17th iteration on about 20
-remained, at 2 to 3 minutes an iteration.
+remained, at 2 to 3 minutes an iteration; it ran all 64 iterations and ended at 00:05, 3 h 34 min
+in all, with 16 violations.
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: obstruction: ... net:bus_rep_net21126
+     bbox = (149.4040, 214.8480) - (149.5470, 214.8800) on Layer M6
+   16 shorts on M6, all at x = 138.36 to 138.49 um or 149.40 to 149.61 um
+
+All 16 lie on the outer edge of the routing halo beside the channel between the columns (the west
+column's tiles end at x = 137.99 um and the east column's begin at 149.90 um, and the halo reaches
+0.5 um beyond each), as in top-r11, where the resize-and-reroute ECO routed those nets again and
+cleared them. The 47 iterations spent on them cost about 1 h 40 min of the stage.
+
+.. image:: img/top_r14.png
+   :width: 400
+   :alt: routed top of top-r14 with its eight tiles, metals M2 to M7
+
+The routed top before its ECOs (M2 to M7; M7 violet, M6 red).
+
+Threshold-voltage ECO against sign-off's parasitics
+---------------------------------------------------
+
+.. code-block:: text
+
+   eco before: setup SS -26.1 ps, hold FF -5.8 ps, SLVT 10.70%
+   eco pass 1 (63 swaps): setup SS -11.9 ps, hold FF -5.8 ps, SLVT 10.91%
+   eco pass 2 (16 swaps): setup SS -8.5 ps, hold FF -5.8 ps, SLVT 10.96%
+   eco pass 3 (5 swaps): setup SS 0.1 ps, hold FF -5.8 ps, SLVT 10.98%
+   eco after: setup SS 0.1 ps, hold FF -5.8 ps, SLVT 10.98%
+
+With sign-off's extraction the routed top read 26.1 ps short of setup, where global route ended at
+-11.0 ps; 84 swaps to SLVT closed it. Hold at FF reads -5.8 ps, which the resize-and-reroute ECO
+is there to repair. The first attempt of this step stopped after the swaps: under the -j2 of
+``make signoff`` its report and GDS merge ran side by side and the merge found no DEF. The ECO
+steps now run their sub-makes serially (``mk/signoff.mk``), and the step ran again.
