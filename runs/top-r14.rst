@@ -154,3 +154,19 @@ With sign-off's extraction the routed top read 26.1 ps short of setup, where glo
 is there to repair. The first attempt of this step stopped after the swaps: under the -j2 of
 ``make signoff`` its report and GDS merge ran side by side and the merge found no DEF. The ECO
 steps now run their sub-makes serially (``mk/signoff.mk``), and the step ran again.
+
+Resize-and-reroute ECO
+----------------------
+
+.. code-block:: text
+
+   route eco before: setup SS 0.08 ps, hold FF -5.82 ps
+   route eco: 2 buffers (BUFx6f) for the far loads of net31177 and net30840 (slew split)
+   [INFO RSZ-0032] Inserted 59 hold buffers.            (60 endpoints with hold misses)
+   route eco timing repair: setup SS 3.13 ps, hold FF 3.00 ps
+   route eco: 15 nets from the router's violations in .../base/5_route_drc.rpt
+   route eco: 244 nets to route, 32891 stand in as special nets
+   route eco: detailed route of 244 nets in 15.8 min, 0 violations
+   route eco after: setup SS 1.80 ps, hold FF 4.22 ps, 19.8 min
+
+The 16 shorts at the halo's edge routed clean with the nets that the ECO changed, as in top-r11.
