@@ -136,7 +136,7 @@ cleared them. The 47 iterations spent on them cost about 1 h 40 min of the stage
    :width: 400
    :alt: routed top of top-r14 with its eight tiles, metals M2 to M7
 
-The routed top before its ECOs (M2 to M7; M7 violet, M6 red).
+The routed top after both ECOs (M2 to M7; M7 violet, M6 red).
 
 Threshold-voltage ECO against sign-off's parasitics
 ---------------------------------------------------
@@ -170,3 +170,49 @@ Resize-and-reroute ECO
    route eco after: setup SS 1.80 ps, hold FF 4.22 ps, 19.8 min
 
 The 16 shorts at the halo's edge routed clean with the nets that the ECO changed, as in top-r11.
+
+Sign-off
+--------
+
+``signoff run signoff/miq.toml --record`` on the databases of the route ECO (variant ``reco``) with
+tile-r10's, at 8 threads, started at 01:00. At the time of this record these checks had ended:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, equiv, grid, crossings, corners, bench,
+         coverage, gatesim, clocks, constrained, exceptions, sdc, power, routing, lvs, ir, rtl,
+         mutants
+   FAIL  macros       7 of 8 items passed
+         fail pending/*: nothing fails under the pending row miq:macros: remove the row
+
+and its timing reports (``timing/func/CORNER/setup.rpt`` and ``hold.rpt``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (func)
+     - hold (func)
+   * - SS
+     - +1.8 ps
+     - +33.8 ps
+   * - TT
+     - +216.0 ps
+     - +18.0 ps
+   * - FF
+     - +316.8 ps
+     - +4.2 ps
+
+The ``macros`` check fails only on the stale pending row: the top is now built and judged with
+the abstract of the tile that ``make signoff`` signs off. Timing, electrical, DRC and levels had
+not reported.
+
+Own checks
+----------
+
+Run by hand beside the sign-off run, on its outputs: the four-state run passes, and the scan
+shift through every chain of the tile and of the top passes. Flat timing stopped in the port-budget
+table added in this run (``port budgets: no net inside the tile at u_tile0/req_in[287]``: the
+script looked the tile's inner net up by the pin's name, and a tile input that no cell reads has
+none). The script now takes the flat net's leaf pins under the instance and counts unread pins;
+it had not been run again at this record.

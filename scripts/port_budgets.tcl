@@ -21,13 +21,14 @@ proc port_budgets {period reference_clock_pin report} {
         req_in in 0.55  wr_ in 0.35  ev_ in 0.40  rst_n in 0.40
         req_out out 0.80  gnt_ out 0.45  row_valid out 0.80
     }
-    puts $report "group direction budget_ps measured_ps margin_ps worst_slack_ps at"
+    puts $report "group direction budget_ps measured_ps margin_ps worst_slack_ps at unread_pins"
     foreach {group direction share} $groups {
         set budget [expr {$direction eq "in" ? $share * $period : (1.0 - $share) * $period}]
         set latest ""
         set latest_pin ""
         set worst ""
         set worst_pin ""
+        set unread 0
         foreach tile {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
             set ports [get_pins -quiet $tile/${group}*]
             if {![llength $ports]} {
@@ -36,13 +37,23 @@ proc port_budgets {period reference_clock_pin report} {
             foreach port $ports {
                 if {[get_property $port direction] ne ($direction eq "in" ? "input" : "output")} continue
                 set name [get_full_name $port]
-                # the leaf pins inside the tile on the port's net
-                set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+                # the leaf pins inside the tile on the port's net: the flat net's leaf pins of the
+                # port's direction whose names lie under the instance
+                set net [get_nets -quiet -of_objects $port]
                 if {![llength $net]} {
-                    fail "port budgets: no net inside the tile at $name"
+                    fail "port budgets: no net at $name"
                 }
-                set leaves [get_pins -quiet -leaf -of_objects $net \
-                    -filter [expr {$direction eq "in" ? "direction == input" : "direction == output"}]]
+                set leaves {}
+                foreach leaf [get_pins -quiet -leaf -of_objects $net] {
+                    if {[string first "$tile/" [get_full_name $leaf]] != 0} continue
+                    if {[get_property $leaf direction] ne ($direction eq "in" ? "input" : "output")} continue
+                    lappend leaves $leaf
+                }
+                # a tile input that no cell of the tile reads has nothing to time
+                if {![llength $leaves]} {
+                    incr unread
+                    continue
+                }
                 foreach leaf $leaves {
                     foreach edge {arrival_max_rise arrival_max_fall} {
                         set arrival [get_property $leaf $edge]
@@ -64,7 +75,7 @@ proc port_budgets {period reference_clock_pin report} {
             fail "port budgets: no timed path through the tiles' $group* pins"
         }
         set measured [expr {$latest - $clock_arrival}]
-        puts $report [format "%s %s %.1f %.1f %.1f %.1f %s" $group $direction $budget $measured \
-            [expr {$budget - $measured}] $worst $worst_pin]
+        puts $report [format "%s %s %.1f %.1f %.1f %.1f %s %d" $group $direction $budget $measured \
+            [expr {$budget - $measured}] $worst $worst_pin $unread]
     }
 }

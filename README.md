@@ -8,33 +8,35 @@ one older store until that store's address resolves. The block is built on ASAP7
 eight identical hardened row tiles (`miq_tile`, 12 rows each) and a top (`miq`) that holds
 allocation, the predictor, event capture, the grant merge and the register port.
 
-<img src="runs/img/top_r11.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
+<img src="runs/img/top_r14.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
 
-The routed top of run top-r11 with its eight tiles (M2 to M7, M7 violet). The buses between the
-bands cross the tiles on M7, and the white square is the thermal keep-out.
+The routed top of run top-r14 after both its ECOs, with its eight tiles (M2 to M7, M7 violet).
+The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
 **Status: not signed off.** The row tile is signed off: run tile-r10, the tile part of the keyed
 `make signoff` from an empty build folder (116.10 x 58.05 um, 51.9% of its core, after both its
 ECOs), gives `SIGNOFF PASS miq_tile` with setup +11.50 ps, hold +7.25 ps and a worst data slew of
-267.9 ps, and it gave the same verdict again inside the top's run top-r14. The top has not
-reached sign-off since top-r11. Runs top-r12 and top-r13 (planned repeaters on every bus that
-crosses a tile, M7 estimated as a bus wire, the event registers set at the center band's ends)
-ended global route 200 ps and then 56.5 ps short, the latter on the row-write bundle, whose
-`wr_tag` registers the placer had put at the center band's east end (`runs/top-r12.rst`,
-`runs/top-r13.rst`). Run top-r14 sets those registers, and the `wr_valid` ones, in the center band
-at the midpoint of their tile pins: it ended global route with no overflow and setup 11.0 ps short
-at 5 endpoints of the store-address bus into `u_tile6`, and its detailed routing was still running
-when this README was written (`runs/top-r14.rst`). The top's figures below are still those of run top-r11 (built with tile-r8's abstract
-and views, judged with tile-r9's, after both ECOs), which gives `SIGNOFF FAIL miq`: 24 checks pass,
-among them hold (+4.3 ps), clocks (port-register skew 40.6 ps), routing (0 router violations), DRC
-on its sample of windows, LVS, equivalence and gate-level simulation; setup misses by 98.1 ps at 6
-endpoints on the grant buses, 3 pins stay over the slew limit on the same buses, `macros` fails on
-the abstract the layout was made with, and `levels` finds no run of the tile that judged the GDS it
-holds, so the top's power and drop leave the tiles out. The project's flat timing of top-r11
-passes hold at both corners and both modes and misses setup by 45.3 ps at one grant endpoint at
-SS; its other own checks pass. Every open item is in `signoff/pending` with its figure and cause.
-`ENTRIES` is 96, the low end of its range: the block places 224,773 cells (8 x 24,329 in the
-tiles, 30,141 in the top) against the estimate of about 206,000.
+267.9 ps, and gave it again inside the `make signoff` of run top-r14 (commit e06cef6).
+
+The top of run top-r14 (that `make signoff`, its top steps at commit d2b92ee with the ECO steps
+run serially since commit b3aa87b; `runs/top-r14.rst`) was routed and taken through both ECOs,
+and its `signoff run` had not ended when this README was written. Its timing reports read setup
++1.8 ps at SS and hold +4.2 ps at FF in the functional mode, with 0 router violations after the
+resize-and-reroute ECO. The checks that had ended passed (placement, size, structure, design,
+equiv, grid, crossings, corners, bench, coverage, gatesim, clocks, constrained, exceptions, sdc,
+power, routing, lvs, ir, rtl, mutants), except `macros`, which fails only because
+`signoff/pending` still held its row (miq:macros, the abstract of top-r11) while nothing under it
+fails. Timing, electrical, DRC and levels had not reported. The fix that took the top from -56.5
+ps at global route (top-r13) to -11.0 ps (top-r14) sets the row-write bundle's `wr_tag` and
+`wr_valid` launch registers in the center band at the midpoint of their tile pins
+(`doc/floorplan.rst`). The project's own checks on these databases: the four-state run and the
+scan shift of the tile and of the top pass; flat timing stopped in the tile port-budget table that
+was added to it in this run (a script fault, mended at the commit that carries this README and not
+yet run again), so the flat figures below are still those of top-r11. The other figures of the top
+below are still those of run top-r11 (`SIGNOFF FAIL miq`, setup -98.1 ps on the grant buses),
+until top-r14's sign-off report is read. Every open item is in `signoff/pending` with its figure
+and cause. `ENTRIES` is 96, the low end of its range: the block places 224,773 cells (8 x 24,329 in
+the tiles, 30,141 in the top, top-r11) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
