@@ -216,3 +216,50 @@ table added in this run (``port budgets: no net inside the tile at u_tile0/req_i
 script looked the tile's inner net up by the pin's name, and a tile input that no cell reads has
 none). The script now takes the flat net's leaf pins under the instance and counts unread pins;
 it had not been run again at this record.
+
+Sign-off verdict
+----------------
+
+The run ended at 01:50 with ``SIGNOFF FAIL miq (not signed off): 25 passed; failed: macros,
+slack, levels; open: electrical``.
+
+.. code-block:: text
+
+   fail  macros      nothing fails under the pending row miq:macros: remove the row
+   fail  slack       nothing fails under the pending row miq:slack: remove the row
+   fail  levels      nothing fails under the pending row miq:levels: remove the row
+   open  electrical  slew/func/SS 1 pins over; worst scan_out[63] 0.3482 ns (at most 0.32)
+                     slew/func/TT 1 pins over; worst scan_out[63] 0.3211 ns (at most 0.32)
+   pass  levels      miq_tile build/signoff/miq_tile/report.json says PASS
+   pass  ir          drop/VDD 1.1521 % (at most 1.8), drop/VSS 1.6047 % (at most 1.8)
+   pass  clocks      port_skew/func/SS/clk_core 0.048921 ns (at most 0.05555)
+   pass  drc         deck ran 258 rules
+   pass  power       total 95.59 mW on the run test=virus, mode func, corner FF
+
+.. list-table:: The top against top-r11 (both after their ECOs, signoff)
+   :header-rows: 1
+
+   * - figure
+     - top-r11
+     - top-r14
+   * - setup at SS
+     - -98.1 ps
+     - +1.80 ps
+   * - hold at FF
+     - +4.3 ps
+     - +4.22 ps
+   * - data slew over 320 ps (SS)
+     - 3 pins (451.4 ps)
+     - 1 pin (``scan_out[63]``, 348.2 ps)
+   * - placed cells of the top
+     - 30,141
+     - 30,853
+   * - power on the virus at FF
+     - 22.0 mW (tiles left out, levels failed)
+     - 95.6 mW (tiles included)
+   * - worst drop of the top
+     - 1.27% VDD, 1.12% VSS (top-r10)
+     - 1.15% VDD, 1.60% VSS
+
+Only the stale rows and ``scan_out[63]`` stand between this run and a pass. The rows are removed
+from ``signoff/pending``; ``electrical`` keeps its row with the new figure.

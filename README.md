@@ -18,25 +18,24 @@ The buses between the bands cross the tiles on M7, and the white square is the t
 ECOs), gives `SIGNOFF PASS miq_tile` with setup +11.50 ps, hold +7.25 ps and a worst data slew of
 267.9 ps, and gave it again inside the `make signoff` of run top-r14 (commit e06cef6).
 
-The top of run top-r14 (that `make signoff`, its top steps at commit d2b92ee with the ECO steps
-run serially since commit b3aa87b; `runs/top-r14.rst`) was routed and taken through both ECOs,
-and its `signoff run` had not ended when this README was written. Its timing reports read setup
-+1.8 ps at SS and hold +4.2 ps at FF in the functional mode, with 0 router violations after the
-resize-and-reroute ECO. The checks that had ended passed (placement, size, structure, design,
-equiv, grid, crossings, corners, bench, coverage, gatesim, clocks, constrained, exceptions, sdc,
-power, routing, lvs, ir, rtl, mutants), except `macros`, which fails only because
-`signoff/pending` still held its row (miq:macros, the abstract of top-r11) while nothing under it
-fails. Timing, electrical, DRC and levels had not reported. The fix that took the top from -56.5
-ps at global route (top-r13) to -11.0 ps (top-r14) sets the row-write bundle's `wr_tag` and
-`wr_valid` launch registers in the center band at the midpoint of their tile pins
-(`doc/floorplan.rst`). The project's own checks on these databases: the four-state run and the
-scan shift of the tile and of the top pass; flat timing stopped in the tile port-budget table that
-was added to it in this run (a script fault, mended at the commit that carries this README and not
-yet run again), so the flat figures below are still those of top-r11. The other figures of the top
-below are still those of run top-r11 (`SIGNOFF FAIL miq`, setup -98.1 ps on the grant buses),
-until top-r14's sign-off report is read. Every open item is in `signoff/pending` with its figure
-and cause. `ENTRIES` is 96, the low end of its range: the block places 224,773 cells (8 x 24,329 in
-the tiles, 30,141 in the top, top-r11) against the estimate of about 206,000.
+The top of run top-r14 (that `make signoff`, its top steps at commit d2b92ee, the ECO steps run
+serially since commit b3aa87b; `runs/top-r14.rst`) was routed, taken through both ECOs and judged
+by `signoff run --record`: `SIGNOFF FAIL miq`, 25 checks passed, among them setup (+1.80 ps at SS),
+hold (+4.22 ps at FF), clocks (port-register skew 48.9 ps), routing (0 router violations), the DRC
+deck (258 rules), LVS, drop (1.60% on VSS against the top's 1.8%), power (95.6 mW on the virus at
+FF, tiles included) and levels. Three checks failed only because `signoff/pending` still held
+rows (miq:slack, miq:macros, miq:levels) under which nothing fails any more; those rows are
+removed at the commit that carries this README, and `signoff run` has not been run again since.
+`electrical` stays open: one output port, `scan_out[63]`, reaches 348.2 ps of slew at SS against
+320 ps. The fix that took the top from -56.5 ps at global route (top-r13) to -11.0 ps (top-r14)
+sets the row-write bundle's `wr_tag` and `wr_valid` launch registers in the center band at the
+midpoint of their tile pins (`doc/floorplan.rst`). The project's own checks on these databases:
+the four-state run and the scan shift of the tile and of the top pass, and flat timing passes in
+the shift mode at SS; in the functional mode it stopped in the tile port-budget table added to it
+in this run (a script fault, mended and not yet run again to the end), so the flat figures below
+are still those of top-r11. Every open item is in `signoff/pending` with its figure and cause.
+`ENTRIES` is 96, the low end of its range: the block places 225,485 cells (8 x 24,329 in the
+tiles, 30,853 in the top, top-r14) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -47,28 +46,28 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +11.50 ps | tile-r10 with both ECOs, signoff |
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r10 with both ECOs, signoff |
-| `clk_core` setup at SS, top | as above | -98.1 ps at 6 endpoints, `u_tile1/gnt_entry[5]` to `u_merge.iss_entry[5]` (TNS -254.5 ps) | top-r11 with both ECOs, signoff |
-| `clk_core` hold at FF, top | as above | +4.3 ps | top-r11 with both ECOs, signoff |
+| `clk_core` setup at SS, top | as above | +1.80 ps | top-r14 with both ECOs, signoff |
+| `clk_core` hold at FF, top | as above | +4.22 ps | top-r14 with both ECOs, signoff |
 | flat timing, both levels | as above | setup -45.3 ps at SS at one endpoint (`u_merge.iss_payload[60]`); hold +7.3 ps at FF and +26.8 ps at SS; shift passes at both corners | top-r11 and tile-r9, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
 | tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r10 with both ECOs, signoff |
-| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r11, `make top-final-check` |
+| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r11, `make top-final-check` (same floorplan in top-r14) |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r9, top-r11, signoff routing |
 | SLVT share | at most 32% of cells | 24.07% of the tile, 22.59% of the whole block (224,773 cells) | tile-r9 and top-r11 with ECOs, `make vt-share` |
 | IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.01% VDD (`u_tile2`), 1.00% VSS (`u_tile3`) | top-r10 and tile-r8, `make ir-per-instance` |
-| top's own IR drop at virus power | 1.8% (the top's share) | 1.27% VDD, 1.12% VSS | top-r10, signoff ir |
+| top's own IR drop at virus power | 1.8% (the top's share) | 1.15% VDD, 1.60% VSS | top-r14 with both ECOs, signoff ir |
 | tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r10 with both ECOs, signoff ir (virus window) |
 | scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r9 and top-r11, `make scan-sim-top` |
-| cells | about 206,000 placed in all | 224,773 (8 x 24,329 in the tiles, 30,141 in the top) | tile-r9, top-r11, signoff size |
+| cells | about 206,000 placed in all | 225,485 (8 x 24,329 in the tiles, 30,853 in the top) | tile-r10, top-r14, signoff placement |
 | virus power at FF | reported | tile 8.78 mW (signoff, virus window); block 90.2 mW, of which 19.3 mW the top's own logic (workload 86.3 mW) | tile-r9 signoff; top-r10 and tile-r8, `make power-table` |
 | DRC and LVS, tile | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | tile-r10 with both ECOs, signoff |
 | clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 33.6 ps, 22.3 ps | tile-r10 with both ECOs, signoff |
 | data slew, tile | 320 ps | worst 267.9 ps at SS, 226.7 ps at FF | tile-r10 with both ECOs, signoff electrical |
-| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 20.6 ps, 40.6 ps | top-r11 with both ECOs, signoff clocks |
-| data slew, top | 320 ps | 3 pins at SS (451.4 and 337.5 ps worst), 2 at TT and FF | top-r11 with both ECOs, signoff electrical |
-| DRC and LVS, top | no class beyond a stock block's | DRC 0 markers on 198 of 986 windows, LVS passes, 0 router violations | top-r11 with both ECOs, signoff |
+| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 25.8 ps, 48.9 ps | top-r14 with both ECOs, signoff clocks |
+| data slew, top | 320 ps | 1 pin over: the output `scan_out[63]` at 348.2 ps at SS and 321.1 ps at TT | top-r14 with both ECOs, signoff electrical |
+| DRC and LVS, top | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | top-r14 with both ECOs, signoff |
 
 ## Building
 
@@ -108,10 +107,10 @@ The figures above come from the runs named in the table, whose records are in `r
 stand at the commit that carries this README. The tile's sign-off figures are those of run
 tile-r10, the tile part of the keyed `make signoff` from an empty build folder, after both its
 ECOs, from a whole `signoff run` whose record check holds them within 2% of `runs/signoff.csv`
-(written by tile-r9's `--record` run); rows that name tile-r9 give figures that tile-r10 repeats
-from the same placement but that were not measured again on it (the SLVT share, the scan chains).
-The top's are those of run top-r11 after `make top-eco` and `make top-route-eco`, from a whole
-`signoff run --record`, and from the project's own checks on the same databases. Where a row names
-top-r10 and tile-r8, the later run did not give that figure in a form that counts (see
-`runs/top-r11.rst`). `make signoff` builds the top from the tile it signs off; its top part has
-not yet run to the end.
+(written again by the `--record` run inside top-r14's `make signoff`); rows that name tile-r9
+give figures that tile-r10 repeats from the same placement but that were not measured again on it
+(the SLVT share, the scan chains). Rows that name top-r14 come from its whole `signoff run
+--record` after both ECOs, at the commit given above; rows that still name top-r11 (after `make
+top-eco` and `make top-route-eco`) or top-r10 with tile-r8 give figures that top-r14 has not yet
+measured in a form that counts: flat timing, the SLVT share, the scan chains, the drop per tile
+instance and the power table (`runs/top-r11.rst`).
