@@ -30,8 +30,9 @@ removed at the commit that carries this README, and `signoff run` has not been r
 320 ps. The fix that took the top from -56.5 ps at global route (top-r13) to -11.0 ps (top-r14)
 sets the row-write bundle's `wr_tag` and `wr_valid` launch registers in the center band at the
 midpoint of their tile pins (`doc/floorplan.rst`). The project's own checks on these databases:
-the four-state run and the scan shift of the tile and of the top pass, and flat timing passes in
-the shift mode at SS; in the functional mode it stopped in the tile port-budget table added to it
+the four-state run, the scan shift of the tile and of the top, the SLVT share, the drop per tile
+instance and the floorplan checks pass, and flat timing passes in the shift mode (setup +5.34 ns
+and hold +27.1 ps at SS, +5.61 ns and +2.4 ps at FF); in the functional mode it stopped in the tile port-budget table added to it
 in this run (a script fault, mended and not yet run again to the end), so the flat figures below
 are still those of top-r11. Every open item is in `signoff/pending` with its figure and cause.
 `ENTRIES` is 96, the low end of its range: the block places 225,485 cells (8 x 24,329 in the
@@ -55,8 +56,8 @@ changes need a reason from a report, a review or a failing test.
 | tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r10 with both ECOs, signoff |
 | channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r11, `make top-final-check` (same floorplan in top-r14) |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r9, top-r11, signoff routing |
-| SLVT share | at most 32% of cells | 24.07% of the tile, 22.59% of the whole block (224,773 cells) | tile-r9 and top-r11 with ECOs, `make vt-share` |
-| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.01% VDD (`u_tile2`), 1.00% VSS (`u_tile3`) | top-r10 and tile-r8, `make ir-per-instance` |
+| SLVT share | at most 32% of cells | 24.05% of the tile, 22.22% of the whole block (225,424 cells) | tile-r10 and top-r14 with ECOs, `make vt-share` |
+| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.37% VDD (`u_tile2`), 1.24% VSS (`u_tile3`) | top-r14 and tile-r10, `make ir-per-instance` |
 | top's own IR drop at virus power | 1.8% (the top's share) | 1.15% VDD, 1.60% VSS | top-r14 with both ECOs, signoff ir |
 | tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r10 with both ECOs, signoff ir (virus window) |
 | scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r9 and top-r11, `make scan-sim-top` |
@@ -112,5 +113,5 @@ give figures that tile-r10 repeats from the same placement but that were not mea
 (the SLVT share, the scan chains). Rows that name top-r14 come from its whole `signoff run
 --record` after both ECOs, at the commit given above; rows that still name top-r11 (after `make
 top-eco` and `make top-route-eco`) or top-r10 with tile-r8 give figures that top-r14 has not yet
-measured in a form that counts: flat timing, the SLVT share, the scan chains, the drop per tile
-instance and the power table (`runs/top-r11.rst`).
+measured in a form that counts: flat timing in the functional mode, the scan chains' lengths
+and the power table (`runs/top-r11.rst`).
