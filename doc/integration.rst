@@ -435,11 +435,14 @@ own map in place.
 Open items
 ==========
 
-The block is not signed off. The tile is (run tile-r9, ``SIGNOFF PASS miq_tile``). The top's open
-items stand in ``signoff/pending`` with their figures and causes: setup on the grant and event
-buses between the bands (-98.1 ps at SS in top-r11), three pins over the slew limit on the same
-buses, the abstract that top-r11 was made with, the tile run that its ``levels`` check did not
-find, and flat timing's setup at one grant endpoint (-45.3 ps at SS).
+The block is not signed off. The tile is (run tile-r10, ``SIGNOFF PASS miq_tile``). The top of
+run top-r14 meets setup (+1.80 ps at SS) and hold (+4.22 ps at FF) at sign-off, with its DRC deck,
+LVS, drop and clocks passing; its verdict was ``SIGNOFF FAIL`` on three rows of
+``signoff/pending`` that no longer covered a failure (removed since) and one pin over the slew
+limit, the output ``scan_out[63]`` at 348.2 ps at SS against 320 ps, which stays open in
+``signoff/pending``. Flat timing of top-r14 has passed in the shift mode only; the functional
+mode is still to be run to the end. The views and figures in this document that name earlier
+runs (top-r10, top-r11) have not yet been written again from top-r14.
 
 Figures that the runs measure (area, timing, power, drop) are in the README and in
 ``runs/``, each with the run it comes from.
