@@ -118,3 +118,35 @@ In the shift mode the clock runs at 10 ns and ``scan_en`` is held high. ``scan_i
 get 40% of the period each way, which leaves the top ample time for its own scan routing. In the
 functional mode ``scan_en`` is held low. The flow itself leaves ``scan_en`` free at the functional
 period, with the same 40%, so that the shift paths through the chains get hold repair.
+
+Measured in the flat run
+------------------------
+
+``make flat-timing`` writes, in the functional mode, a table of each group of tile ports as the
+flat run meets it (``scripts/port_budgets.tcl``): for an input, the latest arrival at the first
+cell inside any of the eight tiles, after the clock's arrival at the top's reference register; for
+an output, the latest arrival at the tile's driver of the pin; both over the 400 worst paths
+through each tile's pins of the group, with the worst setup slack through them. Run top-r14 with
+tile-r10 at SS (the script run by hand on sign-off's netlists and parasitics, as ``make
+flat-timing`` runs it; flat setup +5.9 ps, hold +26.8 ps):
+
+============== ========= ========== ========== ========= ====================================
+ports          direction budget ps  measured   margin    worst slack through the pins
+============== ========= ========== ========== ========= ====================================
+``req_in``     in        611.1      470.5      +140.6    +109.0 ps (``u_tile7``)
+``wr_*``       in        388.8      457.0      -68.1     +21.0 ps (``u_tile7``)
+``ev_*``       in        444.4      411.6      +32.8     +41.9 ps (``u_tile0``)
+``rst_n``      in        444.4      522.9      -78.5     +131.2 ps (``u_tile1``)
+``req_out``    out       222.2      170.8      +51.4     +109.0 ps (``u_tile0``)
+``gnt_*``      out       611.1      539.6      +71.5     +69.2 ps (``u_tile1``)
+``row_valid``  out       222.2      154.5      +67.7     +87.7 ps (``u_tile6``)
+============== ========= ========== ========== ========= ====================================
+
+The tiles deliver every output before its budget, and the top delivers the requests and the events
+before theirs. The row-write bundle and the core reset reach the tiles 68 and 79 ps after their
+budgets by this measure, yet every path through them meets setup: the latest arrival on ``wr_*``
+is at a hold buffer inside ``u_tile7`` (``hold7098``), so the tile's own input wire and hold
+buffers are counted here, and the reset's paths inside the tile are short. The budgets are
+not changed, since the tile was signed off against them. The table has not yet been
+read at FF, and the reference register and the tile's own mean clock arrival have not been
+compared; both are to be done before the budgets are re-cut.

@@ -263,3 +263,14 @@ slack, levels; open: electrical``.
 
 Only the stale rows and ``scan_out[63]`` stand between this run and a pass. The rows are removed
 from ``signoff/pending``; ``electrical`` keeps its row with the new figure.
+
+Own checks after the verdict
+----------------------------
+
+``make own-checks`` on this run's sign-off outputs: four-state, scan shift of the tile and of the
+top, SLVT share (24.05% of the tile, 22.22% of 225,424 cells in all), the drop per tile instance
+(worst 1.37% on VDD at ``u_tile2`` and 1.24% on VSS at ``u_tile3`` at 1.25 times the virus's
+power), and the floorplan checks of both levels pass. Flat timing passes in the shift mode at SS
+(+5.34 ns, +27.1 ps) and FF (+5.61 ns, +2.4 ps); in the functional mode it stopped in the first
+version of the port-budget table. With the table mended, the script run by hand at SS on the same
+files gives setup +5.9 ps and hold +26.8 ps, and the table in ``doc/timing_budgets.rst``.
