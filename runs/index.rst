@@ -270,11 +270,11 @@ it. Area is standard-cell area without fill.
      - `top-r13 <top-r13.rst>`_
    * - top-r14
      - top
-     - global route, then detailed routing (row-write launch registers in the center band; with tile-r10)
-     - -11.0 ps after global route (store-address bus into u_tile6); -11.4 ps after the tree
-     - -11.0 ps (endpoints)
-     - +20.0 ps (flow, after the tree)
+     - sign-off after both ECOs (row-write launch registers in the center band; with tile-r10): SIGNOFF FAIL on three stale pending rows and one slew pin (``scan_out[63]``)
+     - +1.80 ps (signoff); +0.1 ps after the threshold-voltage ECO; -11.0 ps after global route
+     - 0 (signoff)
+     - +4.22 ps (signoff)
      - 0
-     -
-     -
+     - deck passes, LVS passes, 0 router violations
+     - top 4,768.2 um2 (30,853 cells)
      - `top-r14 <top-r14.rst>`_
