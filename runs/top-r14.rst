@@ -274,3 +274,19 @@ power), and the floorplan checks of both levels pass. Flat timing passes in the 
 (+5.34 ns, +27.1 ps) and FF (+5.61 ns, +2.4 ps); in the functional mode it stopped in the first
 version of the port-budget table. With the table mended, the script run by hand at SS on the same
 files gives setup +5.9 ps and hold +26.8 ps, and the table in ``doc/timing_budgets.rst``.
+
+The open slew pin
+-----------------
+
+Read on the route ECO's database with sign-off's SS parasitics:
+
+.. code-block:: text
+
+   u_tile7/scan_out[7] (miq_tile)     slew  40.7   arrival 718.5
+   output797/Y (BUFx3_ASAP7_75t_L)    cap 31.9 fF, slew 138.6
+   scan_out[63] (out)                 slew 348.2   wire 111.9 ps    pin at (0, 24.96) um
+
+The scan output of the south-east tile runs to its pin on the west edge from one BUFx3. The
+planned repeaters cover only the nets that cross a tile, so this run along the south band was left
+to design repair, which met its slew on the flow's estimate. The fix belongs in the flow: a
+repeater plan, or a larger port driver, for the scan outputs of the east column.
