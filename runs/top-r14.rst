@@ -288,5 +288,5 @@ Read on the route ECO's database with sign-off's SS parasitics:
 
 The scan output of the south-east tile runs to its pin on the west edge from one BUFx3. The
 planned repeaters cover only the nets that cross a tile, so this run along the south band was left
-to design repair, which met its slew on the flow's estimate. The fix belongs in the flow: a
+to design repair, which left it with this one buffer. The fix belongs in the flow: a
 repeater plan, or a larger port driver, for the scan outputs of the east column.
