@@ -290,3 +290,18 @@ The scan output of the south-east tile runs to its pin on the west edge from one
 planned repeaters cover only the nets that cross a tile, so this run along the south band was left
 to design repair, which left it with this one buffer. The fix belongs in the flow: a
 repeater plan, or a larger port driver, for the scan outputs of the east column.
+
+Flat timing at FF (functional mode, by hand with ``make flat-timing``'s script):
+
+.. code-block:: text
+
+   FIGURE flat_setup_wns_ns_func_FF 0.3168
+   FIGURE flat_hold_wns_ns_func_FF -0.0162     2 endpoints, TNS -16.5 ps
+   u_merge.iss_payload[44]$_DFF_P_/D   required 309.26  arrival 293.04  slack -16.22
+     u_tile6/g_row[2].u_row.payload[44]/CLK 197.7 -> QN 234.4 -> _20456_ OAI22 245.5
+     -> _20458_ OR3 266.7 -> output800 BUFx2 281.7 -> _27005_ OR4 292.1 (top) -> D 293.0
+
+The grant payload leaves ``u_tile6`` 84 ps after its registers' clock, through the tile's select
+and port buffer. The top's sign-off, with the tile's fast Liberty view, reads hold +4.22 ps on
+the same merge, so the view's output arc for this pin is later than this earliest path: the
+limit of a view with one arc from the latest path, which issue 10 names for the top's hold.

@@ -33,8 +33,9 @@ midpoint of their tile pins (`doc/floorplan.rst`). The project's own checks on t
 the four-state run, the scan shift of the tile and of the top, the SLVT share, the drop per tile
 instance and the floorplan checks pass, and flat timing passes in the shift mode (setup +5.34 ns
 and hold +27.1 ps at SS, +5.61 ns and +2.4 ps at FF); in the functional mode its first run stopped in the tile port-budget table added to it in this
-run (a script fault); with the table mended, functional SS passes (setup +5.9 ps, hold +26.8 ps,
-the script run by hand), and functional FF had not ended when this README was written. Every open item is in `signoff/pending` with its figure and cause.
+run (a script fault); with the table mended (the script run by hand), functional SS passes (setup +5.9 ps, hold
++26.8 ps), and functional FF misses hold by 16.2 ps at 2 grant-payload endpoints of the merge,
+where the top's sign-off with the tile's fast view reads +4.22 ps. Every open item is in `signoff/pending` with its figure and cause.
 `ENTRIES` is 96, the low end of its range: the block places 225,485 cells (8 x 24,329 in the
 tiles, 30,853 in the top, top-r14) against the estimate of about 206,000.
 
@@ -49,7 +50,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r10 with both ECOs, signoff |
 | `clk_core` setup at SS, top | as above | +1.80 ps | top-r14 with both ECOs, signoff |
 | `clk_core` hold at FF, top | as above | +4.22 ps | top-r14 with both ECOs, signoff |
-| flat timing, both levels | as above | func SS: setup +5.9 ps, hold +26.8 ps; shift: setup +5.34 ns and hold +27.1 ps at SS, +5.61 ns and +2.4 ps at FF; func FF not yet run to the end | top-r14 and tile-r10, `make flat-timing` (func SS by hand with its script) |
+| flat timing, both levels | as above | func FF: hold -16.2 ps at 2 endpoints (`u_merge.iss_payload[44]` from `u_tile6`), setup +316.8 ps; func SS: setup +5.9 ps, hold +26.8 ps; shift: setup +5.34 ns and hold +27.1 ps at SS, +5.61 ns and +2.4 ps at FF | top-r14 and tile-r10, `make flat-timing` (func by hand with its script) |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
@@ -113,5 +114,4 @@ give figures that tile-r10 repeats from the same placement but that were not mea
 (the SLVT share, the scan chains). Rows that name top-r14 come from its whole `signoff run
 --record` after both ECOs, at the commit given above; rows that still name top-r11 (after `make
 top-eco` and `make top-route-eco`) or top-r10 with tile-r8 give figures that top-r14 has not yet
-measured in a form that counts: flat timing at FF in the functional mode, the scan chains'
-lengths and the power table (`runs/top-r11.rst`).
+measured in a form that counts: the scan chains' lengths and the power table (`runs/top-r11.rst`).
