@@ -304,4 +304,4 @@ Flat timing at FF (functional mode, by hand with ``make flat-timing``'s script):
 The grant payload leaves ``u_tile6`` 84 ps after its registers' clock, through the tile's select
 and port buffer. The top's sign-off, with the tile's fast Liberty view, reads hold +4.22 ps on
 the same merge, so the view's output arc for this pin is later than this earliest path: the
-limit of a view with one arc from the latest path, which issue 10 names for the top's hold.
+limit of a view with one arc from the latest path.
