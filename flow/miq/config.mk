@@ -102,6 +102,11 @@ export MAX_ROUTING_LAYER = M7
 # M7 over the tiles and the power-only M8 in global routing (see the hook)
 export PRE_GLOBAL_ROUTE_TCL  = $(MIQ_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MIQ_FLOW)/global_route_post.tcl
+# Detailed routing stops after 20 iterations. In top-r14 about 20 violations were left from the
+# 17th iteration on, all M6 shorts at the outer edge of the routing halo beside the channel between
+# the columns; the last 47 iterations (1 h 40 min) cleared 4 of them, and the resize-and-reroute
+# ECO (flow/lib/route_eco.tcl), which routes the nets of 5_route_drc.rpt again, cleared the rest.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # reports
 export SKIP_REPORT_METRICS = 1
