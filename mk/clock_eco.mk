@@ -7,6 +7,13 @@
 # of its result, and FLAT_TOP the flat run over it.
 
 TOP_CLOCK_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/ceco
+# The routed database that the step starts from and sign-off's SPEFs of it. By default the
+# variant 'peco' with the top's sign-off extraction; CLOCK_ECO_SOURCE=$(TOP_BASE) with
+# CLOCK_ECO_SPEF=$(BUILD)/signoff/miq_route/parasitics and CLOCK_ECO_REPAIR=0 judges the step on
+# the routed top before its ECOs, with no other change, beside the ECO steps.
+CLOCK_ECO_SOURCE ?= $(TOP_PORT_ECO_RESULTS)
+CLOCK_ECO_SPEF   ?= $(BUILD)/signoff/miq/parasitics
+CLOCK_ECO_REPAIR ?= 1
 CLOCK_PIN_DISTANCE ?= 40
 CLOCK_PIN_CELL     ?= BUFx12f_ASAP7_75t_SL
 CLOCK_PIN_FEED     ?= driver
@@ -17,17 +24,18 @@ CLOCK_PIN_MODE     ?= halfway
 top-clock-eco: $(TILE_PORTS) ## top: repeaters on the far tiles' clock branches of the variant 'peco', routed, to GDS in the variant 'ceco'
 	rm -rf $(TOP_CLOCK_ECO_RESULTS)
 	mkdir -p $(TOP_CLOCK_ECO_RESULTS)/spef
-	cp $(TOP_PORT_ECO_RESULTS)/6_final.odb $(TOP_PORT_ECO_RESULTS)/1_2_yosys.v $(TOP_CLOCK_ECO_RESULTS)/
-	cp $(BUILD)/signoff/miq/parasitics/SS.spef $(TOP_CLOCK_ECO_RESULTS)/6_final.spef
+	cp $(CLOCK_ECO_SOURCE)/6_final.odb $(CLOCK_ECO_SOURCE)/1_2_yosys.v $(TOP_CLOCK_ECO_RESULTS)/
+	cp $(CLOCK_ECO_SPEF)/SS.spef $(TOP_CLOCK_ECO_RESULTS)/6_final.spef
 	cp constraints/miq_func.sdc $(TOP_CLOCK_ECO_RESULTS)/eco_input.sdc
-	for corner in SS FF TT; do cp $(BUILD)/signoff/miq/parasitics/$$corner.spef $(TOP_CLOCK_ECO_RESULTS)/spef/; done
+	for corner in SS FF TT; do cp $(CLOCK_ECO_SPEF)/$$corner.spef $(TOP_CLOCK_ECO_RESULTS)/spef/; done
 	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_pin_repeaters.tcl \
 	  RUN_LOG_NAME_STEM=6_clock_pin_repeaters CORNERS=slow CLOCK_PIN_DISTANCE=$(CLOCK_PIN_DISTANCE) \
 	  CLOCK_PIN_CELL=$(CLOCK_PIN_CELL) CLOCK_PIN_FEED=$(CLOCK_PIN_FEED) CLOCK_PIN_MODE=$(CLOCK_PIN_MODE)
 	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_route_eco ECO_SPEF_DIR=$(TOP_CLOCK_ECO_RESULTS)/spef CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) \
-	  ROUTE_ECO_SETUP_MARGIN=0 ROUTE_ECO_DRC=$(TOP_CLOCK_ECO_RESULTS)/clock_pin_repeaters.rpt
+	  ROUTE_ECO_SETUP_MARGIN=0 ROUTE_ECO_DRC=$(TOP_CLOCK_ECO_RESULTS)/clock_pin_repeaters.rpt \
+	  $(if $(filter 0,$(CLOCK_ECO_REPAIR)),ROUTE_ECO_DESIGN_REPAIR=0 ROUTE_ECO_SLEW_SPLIT=0 ROUTE_ECO_TIMING_REPAIR=0)
 	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) do-6_report do-gds
 
 top-clock-eco-rc: ## sign-off's extraction and timing of the variant 'ceco' in build/signoff/miq_ceco

@@ -179,6 +179,11 @@ foreach pin [slew_violators] {
         dict set split [get_full_name $net] $net
     }
 }
+# ROUTE_ECO_SLEW_SPLIT=0 leaves the split out, as ROUTE_ECO_TIMING_REPAIR=0 does the repair.
+if {[info exists ::env(ROUTE_ECO_SLEW_SPLIT)] && !$::env(ROUTE_ECO_SLEW_SPLIT)} {
+    puts "route eco: slew split left out, [dict size $split] nets over the limit"
+    set split {}
+}
 dict for {name net} $split {
     # the top's planned crossings (flow/miq/bus_repeaters.tcl) are dont_touch
     if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
@@ -231,9 +236,13 @@ set hold_margin [expr {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)] ? $::env(ROUTE
 # ROUTE_ECO_SETUP_MOVES narrows the resizer's moves, as in "vt_swap sizeup swap".
 # On top-r10 the buffers that it placed on a bus into u_tile6 came out 40 ps late once routed.
 set moves [expr {[info exists ::env(ROUTE_ECO_SETUP_MOVES)] ? [list -sequence [join $::env(ROUTE_ECO_SETUP_MOVES) ,]] : ""}]
-repair_timing -setup -setup_margin $setup_margin {*}$moves
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-report_state "timing repair"
+# ROUTE_ECO_TIMING_REPAIR=0 leaves timing repair out, for an ECO whose own edits are to be judged
+# alone (make top-clock-eco on the routed top before its ECOs).
+if {![info exists ::env(ROUTE_ECO_TIMING_REPAIR)] || $::env(ROUTE_ECO_TIMING_REPAIR)} {
+    repair_timing -setup -setup_margin $setup_margin {*}$moves
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    report_state "timing repair"
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # what changed in the netlist
