@@ -50,11 +50,14 @@ Every open item is in `signoff/pending` with its figure and cause.
 `ENTRIES` is 96, the low end of its range: the block places 225,489 cells (8 x 24,329 in the
 tiles, 30,857 in the top, top-r15) against the estimate of about 206,000.
 
-In progress: the clean `make signoff` from an empty build folder, on a machine without the
-earlier runs' caches, at commit 44fd31c. Its tile (run tile-r11, `runs/tile-r11.rst`) repeats
-tile-r10 and signs off with the same figures (`SIGNOFF PASS miq_tile`, 66 minutes to the final
-views at 6 threads); its top (run top-r17, with the flow that made top-r14 and top-r15) is in its
-layout steps. Until it ends, the top's figures here are top-r15's.
+In progress: the clean `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit
+cbfb2dd (runs tile-r12 and top-r18), on a machine without the earlier runs' caches. Its flow differs
+from top-r15's in one setting: the top's detailed routing stops after 20 iterations
+(`DETAILED_ROUTE_END_ITERATION`, `flow/miq/config.mk`), since in top-r14 the last 47 of 64
+iterations (1 h 40 min) cleared 4 of about 20 M6 shorts at a routing halo's edge, which the
+resize-and-reroute ECO routes clean. Run top-r17, the clean run of the previous commit, was
+stopped in its global route and is recorded only for its clock trial. Until the new run ends, the
+top's figures here are top-r15's.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
