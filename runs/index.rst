@@ -318,3 +318,13 @@ it. Area is standard-cell area without fill.
      -
      -
      - `top-r17 <top-r17.rst>`_
+   * - tile-r12
+     - tile
+     - GDS, both ECOs, the clean keyed make signoff --record at cbfb2dd (6 threads, about 60 min to the final views); signoff PASS, figures equal to tile-r10's and tile-r11's
+     - +11.50 ps
+     - 0
+     - +7.25 ps
+     - 0
+     - 0
+     - 3,373.2 um2 (24,329 cells)
+     - `tile-r12 <tile-r12.rst>`_
