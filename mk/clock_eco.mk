@@ -18,6 +18,9 @@ CLOCK_PIN_DISTANCE ?= 40
 CLOCK_PIN_CELL     ?= BUFx12f_ASAP7_75t_SL
 CLOCK_PIN_FEED     ?= driver
 CLOCK_PIN_MODE     ?= halfway
+# Clock nets' layers in the step's route ECO (flow/lib/clock_route_eco.tcl); empty leaves the
+# flow's. The far branches run north and south, on vertical M7 over the tiles.
+CLOCK_ROUTE_LAYERS ?= $(if $(filter wide,$(CLOCK_PIN_MODE)),M6-M7,)
 
 .PHONY: top-clock-eco top-clock-eco-rc top-clock-trial
 
@@ -31,7 +34,8 @@ top-clock-eco: $(TILE_PORTS) ## top: repeaters on the far tiles' clock branches 
 	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_pin_repeaters.tcl \
 	  RUN_LOG_NAME_STEM=6_clock_pin_repeaters CORNERS=slow CLOCK_PIN_DISTANCE=$(CLOCK_PIN_DISTANCE) \
 	  CLOCK_PIN_CELL=$(CLOCK_PIN_CELL) CLOCK_PIN_FEED=$(CLOCK_PIN_FEED) CLOCK_PIN_MODE=$(CLOCK_PIN_MODE)
-	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+	$(TOP_FLOW) FLOW_VARIANT=ceco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_route_eco.tcl \
+	  CLOCK_ROUTE_LAYERS=$(CLOCK_ROUTE_LAYERS) \
 	  RUN_LOG_NAME_STEM=6_route_eco ECO_SPEF_DIR=$(TOP_CLOCK_ECO_RESULTS)/spef CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) \
 	  ROUTE_ECO_SETUP_MARGIN=0 ROUTE_ECO_DRC=$(TOP_CLOCK_ECO_RESULTS)/clock_pin_repeaters.rpt \

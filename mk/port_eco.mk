@@ -12,7 +12,8 @@ PORT_REPEATER_SLEW  ?= 288
 PORT_REPEATER_CELL  ?= BUFx6f_ASAP7_75t_SL
 # The nets in the route ECO's last router violations are routed again here too: in top-r18 the
 # route ECO left one M2 spacing violation at a tile's routing halo (net29087, x = 149.39 um), and
-# this step is the last that routes before sign-off.
+# this step is the last that routes before sign-off. Routed again in the same place, it kept the
+# violation, so this step's route ECO keeps the router off each such spot (flow/lib/halo_route_eco.tcl).
 TOP_ROUTE_ECO_DRC_LEFT = $(abspath $(BUILD))/miq/reports/asap7/miq/reco/6_route_eco_drc.rpt
 
 .PHONY: top-port-eco
@@ -28,7 +29,7 @@ top-port-eco: $(TILE_PORTS) ## top: repeaters on long output port nets of the va
 	  RUN_LOG_NAME_STEM=6_port_repeaters CORNERS=slow PORT_REPEATER_SLEW=$(PORT_REPEATER_SLEW) \
 	  PORT_REPEATER_CELL=$(PORT_REPEATER_CELL)
 	cat $(TOP_PORT_ECO_RESULTS)/port_repeaters.rpt $(wildcard $(TOP_ROUTE_ECO_DRC_LEFT)) > $(TOP_PORT_ECO_RESULTS)/port_eco_nets.rpt
-	$(TOP_FLOW) FLOW_VARIANT=peco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+	$(TOP_FLOW) FLOW_VARIANT=peco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/halo_route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_route_eco ECO_SPEF_DIR=$(TOP_PORT_ECO_RESULTS)/spef CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) \
 	  ROUTE_ECO_SETUP_MARGIN=0 ROUTE_ECO_DRC=$(TOP_PORT_ECO_RESULTS)/port_eco_nets.rpt
