@@ -4,10 +4,12 @@
 # The top's routing halo around each tile is an obstruction on M1 to M6. In top-r18 the detailed
 # router put the M2-M3 via of net29087 on the last M3 track before the halo beside the channel
 # between the columns, its M2 enclosure 17 nm from the halo (M2 spacing), and the route ECO put
-# it there again each time it routed the net. Here each such spot gets a temporary obstruction on
-# the violation's layer and the one above, from 50 nm west of the violation to the obstruction's
-# edge (or mirrored), 0.3 um above and below, for the detailed route of the ECO only: the
-# router then takes the next track. The keep-outs are removed before the database is written.
+# it there again each time it routed the net (kept out of 0.6 um around the spot, it put the via
+# 0.74 um further north on the same track). Here each such spot gets a temporary obstruction on the
+# violation's layer, the cut layer above it and the next routing layer, from 50 nm west of the
+# violation to the obstruction's edge (or mirrored), along the obstruction's whole side, for the
+# detailed route of the ECO only: the router then takes the next track. Wires that stand there are
+# fixed, and the keep-outs are removed before the database is written.
 set ::halo_keepouts {}
 if {[info exists ::env(ROUTE_ECO_DRC)] && [file exists $::env(ROUTE_ECO_DRC)]} {
     set handle [open $::env(ROUTE_ECO_DRC)]
@@ -44,24 +46,23 @@ proc halo_keepout_boxes {} {
                 continue
             }
             if {[$box xMin] >= $cx && [$box xMin] - $cx < 0.1 * $dbu} {
-                set edge [list east [$box xMin]]
+                set edge [list east [$box xMin] [$box yMin] [$box yMax]]
             } elseif {[$box xMax] <= $cx && $cx - [$box xMax] < 0.1 * $dbu} {
-                set edge [list west [$box xMax]]
+                set edge [list west [$box xMax] [$box yMin] [$box yMax]]
             }
         }
         if {$edge eq ""} {
             error "halo route eco: no obstruction beside the $type at ($x1, $y1) on $layer"
         }
-        lassign $edge side ex
+        lassign $edge side ex ey1 ey2
         set reach [expr {round(0.05 * $dbu)}]
-        set half [expr {round(0.3 * $dbu)}]
         if {$side eq "east"} {
-            set box [list [expr {round($x1 * $dbu) - $reach}] [expr {$cy - $half}] $ex [expr {$cy + $half}]]
+            set box [list [expr {round($x1 * $dbu) - $reach}] $ey1 $ex $ey2]
         } else {
-            set box [list $ex [expr {$cy - $half}] [expr {round($x2 * $dbu) + $reach}] [expr {$cy + $half}]]
+            set box [list $ex $ey1 [expr {round($x2 * $dbu) + $reach}] $ey2]
         }
         set above [$tech findRoutingLayer [expr {[$tech_layer getRoutingLevel] + 1}]]
-        foreach keep_layer [list $tech_layer $above] {
+        foreach keep_layer [list $tech_layer [$tech_layer getUpperLayer] $above] {
             lappend boxes [list $keep_layer {*}$box]
         }
     }
