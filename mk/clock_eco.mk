@@ -1,4 +1,4 @@
-# Clock pin repeater ECO on the top after its port repeater ECO, in the variant 'ceco': two
+# Clock pin repeater ECO on the top after its last ECO, in the variant 'ceco': two
 # repeaters on each tile clock branch longer than CLOCK_PIN_DISTANCE, one in the channel between
 # the tile and its pair partner and one at the pin (flow/lib/clock_pin_repeaters.tcl); then the
 # route ECO (flow/lib/route_eco.tcl) routes those nets again, with every other wire standing.
@@ -8,10 +8,10 @@
 
 TOP_CLOCK_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/ceco
 # The routed database that the step starts from and sign-off's SPEFs of it. By default the
-# variant 'peco' with the top's sign-off extraction; CLOCK_ECO_SOURCE=$(TOP_BASE) with
+# variant 'veco' (the one sign-off judges) with the top's sign-off extraction; CLOCK_ECO_SOURCE=$(TOP_BASE) with
 # CLOCK_ECO_SPEF=$(BUILD)/signoff/miq_route/parasitics and CLOCK_ECO_REPAIR=0 judges the step on
 # the routed top before its ECOs, with no other change, beside the ECO steps.
-CLOCK_ECO_SOURCE ?= $(TOP_PORT_ECO_RESULTS)
+CLOCK_ECO_SOURCE ?= $(TOP_FINAL_ECO_RESULTS)
 CLOCK_ECO_SPEF   ?= $(BUILD)/signoff/miq/parasitics
 CLOCK_ECO_REPAIR ?= 1
 CLOCK_PIN_DISTANCE ?= 40
@@ -24,7 +24,7 @@ CLOCK_ROUTE_LAYERS ?= $(if $(filter wide,$(CLOCK_PIN_MODE)),M6-M7,)
 
 .PHONY: top-clock-eco top-clock-eco-rc top-clock-trial
 
-top-clock-eco: $(TILE_PORTS) ## top: repeaters on the far tiles' clock branches of the variant 'peco', routed, to GDS in the variant 'ceco'
+top-clock-eco: $(TILE_PORTS) ## top: repeaters on the far tiles' clock branches of the variant 'veco' (CLOCK_ECO_SOURCE), routed, to GDS in the variant 'ceco'
 	rm -rf $(TOP_CLOCK_ECO_RESULTS)
 	mkdir -p $(TOP_CLOCK_ECO_RESULTS)/spef
 	cp $(CLOCK_ECO_SOURCE)/6_final.odb $(CLOCK_ECO_SOURCE)/1_2_yosys.v $(TOP_CLOCK_ECO_RESULTS)/

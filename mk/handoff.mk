@@ -3,7 +3,7 @@
 
 # signed-off databases, and sign-off's output for each
 HANDOFF_TILE_DB      ?= $(abspath $(BUILD))/miq_tile/results/asap7/miq_tile/reco
-HANDOFF_TOP_DB       ?= $(abspath $(BUILD))/miq/results/asap7/miq/peco
+HANDOFF_TOP_DB       ?= $(abspath $(BUILD))/miq/results/asap7/miq/veco
 HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/miq_tile
 HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/miq
 # the run that made them, printed on the drop maps and in the drop table

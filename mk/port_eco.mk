@@ -34,3 +34,27 @@ top-port-eco: $(TILE_PORTS) ## top: repeaters on long output port nets of the va
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) \
 	  ROUTE_ECO_SETUP_MARGIN=0 ROUTE_ECO_DRC=$(TOP_PORT_ECO_RESULTS)/port_eco_nets.rpt
 	$(TOP_FLOW) FLOW_VARIANT=peco TILE_VIEWS=$(TOP_TILE_VIEWS) do-6_report do-gds
+
+# Threshold-voltage ECO after the port repeater ECO, in the variant 'veco', which sign-off judges.
+# Each route ECO repairs against the previous extraction and then routes the nets it changed, and
+# in top-r18 that routing took back what the repair had gained on the path into u_alloc.ready_q
+# (route ECO +3.73 ps repaired, -1.22 ps routed; port ECO +2.73 ps, -1.29 ps, sign-off -1.295 ps).
+# Flavour swaps need no routing, so this step (flow/lib/vt_eco.tcl, as top-eco) closes with the
+# extraction that sign-off reads: build/signoff/miq_peco, sign-off's parasitics of 'peco'.
+TOP_FINAL_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/veco
+TOP_FINAL_ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_peco/parasitics
+
+.PHONY: top-final-eco signoff-top-peco-parasitics
+signoff-top-peco-parasitics: ## signoff's extraction of the top after its port repeater ECO, which the final ECO reads
+	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -D top_results=$(TOP_PORT_ECO_RESULTS) \
+	  --only parasitics -j $(THREADS) --out $(BUILD)/signoff/miq_peco
+
+top-final-eco: $(TILE_PORTS) ## top: threshold-voltage ECO of the variant 'peco' against sign-off's parasitics, to GDS in the variant 'veco'
+	rm -rf $(TOP_FINAL_ECO_RESULTS)
+	mkdir -p $(TOP_FINAL_ECO_RESULTS)
+	cp $(TOP_PORT_ECO_RESULTS)/6_final.odb $(TOP_PORT_ECO_RESULTS)/1_2_yosys.v $(TOP_FINAL_ECO_RESULTS)/
+	cp constraints/miq_func.sdc $(TOP_FINAL_ECO_RESULTS)/eco_input.sdc
+	$(TOP_FLOW) FLOW_VARIANT=veco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_SPEF_DIR=$(abspath $(TOP_FINAL_ECO_SPEF_DIR)) CORNERS="slow fast typical" \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib'
+	$(TOP_FLOW) FLOW_VARIANT=veco TILE_VIEWS=$(TOP_TILE_VIEWS) do-6_report do-gds

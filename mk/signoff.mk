@@ -1,10 +1,10 @@
 # Whole sign-off from a clean checkout
 
 # Sign-off judges each level after its ECOs (threshold voltage, then resize and reroute, and at the
-# top repeaters on long output port nets), and the top takes that tile's views. Sign-off records only the inputs under the project's root,
+# top repeaters on long output port nets and a last threshold-voltage pass), and the top takes that tile's views. Sign-off records only the inputs under the project's root,
 # and the top's levels check knows the tile's run by the GDS that run recorded, so every database
 # is named by a path under build/ (a link is fine) and never by an absolute one.
-TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/peco
+TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/veco
 TILE_FINAL  = $(BUILD)/miq_tile/results/asap7/miq_tile/reco
 
 .PHONY: signoff signoff-tile-parasitics signoff-tile signoff-top-parasitics signoff-top own-checks tile-final-check top-final-check
@@ -98,6 +98,9 @@ define top_layout_steps
 	  $(KEYED) top-reco top-eco-rc $(TOP_ROUTE_ECO_RESULTS)/6_final.gds -- $(TOP_RECO_INPUTS) -- $(SERIAL) top-route-eco
 	KEYED_TOUCH="$(TOP_PORT_ECO_RESULTS)/* $(TOP_PORT_ECO_RESULTS)/spef/*" \
 	  $(KEYED) top-peco top-reco $(TOP_PORT_ECO_RESULTS)/6_final.gds -- $(TOP_PECO_INPUTS) -- $(SERIAL) top-port-eco
+	$(KEYED) top-peco-rc top-peco $(BUILD)/signoff/miq_peco/report.json -- $(TOP_RC_INPUTS) -- $(SUB) signoff-top-peco-parasitics
+	KEYED_TOUCH="$(TOP_FINAL_ECO_RESULTS)/*" \
+	  $(KEYED) top-veco top-peco-rc $(TOP_FINAL_ECO_RESULTS)/6_final.gds -- $(TOP_ECO_INPUTS) mk/port_eco.mk -- $(SERIAL) top-final-eco
 endef
 
 .PHONY: signoff-layouts
@@ -105,7 +108,7 @@ endef
 signoff: ## every level to GDS, ECO included, the signoff command on each, then the own checks (hours)
 	$(tile_layout_steps)
 	$(SUB) -j2 signoff-tile-step signoff-top-layout-steps
-	$(KEYED) signoff-top top-peco $(BUILD)/signoff/miq.ok -- $(SIGNOFF_INPUTS) -- $(SUB) signoff-top
+	$(KEYED) signoff-top top-veco $(BUILD)/signoff/miq.ok -- $(SIGNOFF_INPUTS) -- $(SUB) signoff-top
 	$(SUB) own-checks
 
 .PHONY: signoff-tile-step signoff-top-layout-steps
