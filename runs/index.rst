@@ -328,3 +328,13 @@ it. Area is standard-cell area without fill.
      - 0
      - 3,373.2 um2 (24,329 cells)
      - `tile-r12 <tile-r12.rst>`_
+   * - top-r18
+     - top
+     - the clean make signoff --record's top (with tile-r12), detailed route stopped at 20 iterations, ECO steps mended (halo keep-out, last threshold-voltage ECO); signoff PASS; third attempt on flat timing (pin buffer with a 0.16 um M7 rule) judged routed: far tile clocks 57 to 107 ps later, fails
+     - +2.73 ps
+     - 0
+     - +3.24 ps
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,769.4 um2 (30,864 cells)
+     - `top-r18 <top-r18.rst>`_

@@ -8,56 +8,40 @@ one older store until that store's address resolves. The block is built on ASAP7
 eight identical hardened row tiles (`miq_tile`, 12 rows each) and a top (`miq`) that holds
 allocation, the predictor, event capture, the grant merge and the register port.
 
-<img src="runs/img/top_r15.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
+<img src="runs/img/top_r18.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
 
-The routed top of run top-r15 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
+The routed top of run top-r18 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
 The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
-**Status: both levels pass `signoff`; flat timing is open, so the block is not yet closed.**
-The keyed `make signoff SIGNOFF_ARGS=--record` of run top-r15 (commit 95ddc95; `runs/top-r15.rst`)
-gives `SIGNOFF PASS miq_tile` (27 checks passed; the tile's layout is run tile-r10, 116.10 x 58.05
-um, 51.9% of its core, setup +11.50 ps, hold +7.25 ps) and `SIGNOFF PASS miq` (29 checks passed:
-setup +1.80 ps at SS, hold +4.22 ps at FF, worst data slew 311.1 ps against 320, 0 router
-violations, the DRC deck of 258 rules, LVS, drop 1.60% against the top's 1.8%, port-register skew
-48.9 ps, power 95.6 mW on the virus at FF with the tiles). top-r15 is top-r14's layout with one
-more ECO step, which sets a repeater halfway along each long output port net: `scan_out[63]`,
-348.2 ps in top-r14, is gone from the slew report.
+**Status: both levels pass `signoff`; flat timing is open, a miss after three attempts.**
+The clean `make signoff SIGNOFF_ARGS=--record` from an empty build folder (runs tile-r12 and
+top-r18, `runs/tile-r12.rst`, `runs/top-r18.rst`; its flow as at commit f77b6bf, at 6 threads for
+the tile, 12 for the top and 8 for sign-off; 17:32 to 22:41 with the stops to mend its ECO steps)
+gives `SIGNOFF PASS miq_tile` (27 checks passed; 116.10 x 58.05 um, 51.9% of its core, setup
++11.50 ps, hold +7.25 ps) and `SIGNOFF PASS miq` (29 checks passed: setup +2.73 ps at SS, hold
++3.24 ps at FF, worst data slew 304.8 ps against 320, 0 router violations, the DRC deck of 258
+rules, LVS, drop 1.63% against the top's 1.8%, port-register skew 49.4 ps, power 95.6 mW on the
+virus at FF with the tiles). Every own check passes except flat timing: the four-state run, the
+scan shift of the tile and of the top, the SLVT share, the drop per tile instance and the
+floorplan checks.
 
-Open: flat timing (`make flat-timing`, an own check) fails. With the check's parasitics mended
-in this run (the top's SPEF is read before the tiles', so that each net that crosses a tile's edge
-is joined at the pin), functional SS misses setup by 15.5 ps at 5 endpoints behind `u_tile0` and
-`u_tile1` (TNS -45.1 ps); functional FF (+316.8 ps, hold +2.6 ps) and both shift sessions meet
-timing, and every session fails the new limit of 30 ps on the clock slew at the tiles' first
-cells (158.9 ps at SS). The tree drives the clock pins of `u_tile0`, `u_tile1`, `u_tile6` and
-`u_tile7`, which face away from the center band, over about 140 um of wire, and the tile's Liberty
-view, written with an ideal clock edge, does not carry what that slew costs the tile's own tree
-(up to 16 ps at SS), so the top's sign-off reads those launches early. A buffer at each
-far tile clock pin in the top's tree was tried in run top-r16 (`runs/top-r16.rst`) and failed: the
-pin buffer sharpened the edge, but behind 140 um of wire it put the far tiles' clocks 54 ps later
-at sign-off's extraction (setup -73.1 ps at SS before the ECOs, -36.2 ps after the
-threshold-voltage ECO). The change is taken out of the flow again, so the flow at this commit is
-the one that made top-r15. The second attempt, `make top-clock-trial` (`flow/lib/clock_pin_repeaters.tcl`), cuts each far
-branch in two, with one repeater halfway in the 4 um channel between the tile pair and one at the
-pin. On run top-r17's tree database (`runs/top-r17.rst`) the pin repeaters sharpened the edge to
-under 21 ps, but the floorplan has no row between the tiles of a pair: the halfway repeaters were
-legalised 53 um away, and the far tiles' clocks came 84 to 109 ps later in the placement estimate.
-It stays a trial step (its routed form, `make top-clock-eco`, has not run) and out of
-`make signoff`. The third: a buffer at the pin with the long run on a wide M7 wire (0.16 um, the next width in
-M7's width table), as an ECO on the routed top (`CLOCK_PIN_MODE=wide`); its insertion ran on
-top-r17's tree database, and its routed form has not yet run. The other own checks pass: the four-state run, the scan shift
-of the tile and of the top, the SLVT share, the drop per tile instance and the floorplan checks.
-Every open item is in `signoff/pending` with its figure and cause.
-`ENTRIES` is 96, the low end of its range: the block places 225,489 cells (8 x 24,329 in the
-tiles, 30,857 in the top, top-r15) against the estimate of about 206,000.
-
-In progress: the clean `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit
-cbfb2dd (runs tile-r12 and top-r18), on a machine without the earlier runs' caches. Its flow differs
-from top-r15's in one setting: the top's detailed routing stops after 20 iterations
-(`DETAILED_ROUTE_END_ITERATION`, `flow/miq/config.mk`), since in top-r14 the last 47 of 64
-iterations (1 h 40 min) cleared 4 of about 20 M6 shorts at a routing halo's edge, which the
-resize-and-reroute ECO routes clean. Run top-r17, the clean run of the previous commit, was
-stopped in its global route and is recorded only for its clock trial. Until the new run ends, the
-top's figures here are top-r15's.
+Open: flat timing (`make flat-timing`, an own check) fails. Functional SS misses setup by 15.7 ps
+at 5 endpoints behind `u_tile0` and `u_tile1` (TNS -32.5 ps; best figure -15.5 ps, top-r15);
+functional FF (+318.3 ps, hold +2.6 ps) and both shift sessions meet timing, and every session
+fails the limit of 30 ps on the clock slew at the tiles' first cells (158.9 ps at SS). The tree
+drives the clock pins of `u_tile0`, `u_tile1`, `u_tile6` and `u_tile7`, which face away from the
+center band, over about 140 um of wire, and the tile's Liberty view, written with an ideal clock
+edge, does not carry what that slew costs the tile's own tree (up to 16 ps at SS), so the top's
+sign-off reads those launches early. Three attempts each added buffers on the far branches after
+the top's tree was built, and each put the far tiles' clocks 54 to 109 ps later than the tree had
+balanced them: a buffer at the pin (top-r16), a repeater halfway and one at the pin (top-r17, no
+row between the tiles of a pair), and a buffer at the pin with the branch on a 0.16 um M7 rule
+(top-r18, routed: the router kept the branches on M4 to M6; flat func SS -108.7 ps and func FF
+hold -57.3 ps against -37.4 and -4.9 ps without it, though the tile clock slew met 30 ps). The miss
+stands in `signoff/pending` with its figures and cause; removing it needs the pin buffers placed
+before the top's tree is built, or the tile's clock pin on the edge that faces the center band,
+and a new layout of the top. `ENTRIES` is 96, the low end of its range: the block places 225,496
+cells (8 x 24,329 in the tiles, 30,864 in the top, top-r18) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -66,30 +50,30 @@ changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +11.50 ps | tile-r10 with both ECOs, signoff |
-| `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r10 with both ECOs, signoff |
-| `clk_core` setup at SS, top | as above | +1.80 ps | top-r15 after its ECOs, signoff |
-| `clk_core` hold at FF, top | as above | +4.22 ps | top-r15 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.5 ps at 5 endpoints (TNS -45.1 ps), hold +24.8 ps; func FF: setup +316.8 ps, hold +2.6 ps; shift: +5.34 ns and +27.1 ps at SS, +5.61 ns and +4.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**) | top-r15 and tile-r10, `make flat-timing` |
+| `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +11.50 ps | tile-r12 with both ECOs, signoff |
+| `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r12 with both ECOs, signoff |
+| `clk_core` setup at SS, top | as above | +2.73 ps | top-r18 after its ECOs, signoff |
+| `clk_core` hold at FF, top | as above | +3.24 ps | top-r18 after its ECOs, signoff |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.7 ps at 5 endpoints (TNS -32.5 ps), hold +24.8 ps; func FF: setup +318.3 ps, hold +2.6 ps; shift: +5.35 ns and +27.1 ps at SS, +5.61 ns and +3.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by three attempts) | top-r18 and tile-r12, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
-| tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r10 with both ECOs, signoff |
-| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r15, `make top-final-check` |
-| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r10, top-r15, signoff routing and wire lengths |
-| SLVT share | at most 32% of cells | 24.07% of the tile, 22.28% of the whole block (225,489 cells) | tile-r10 and top-r15 after their ECOs, `make vt-share` |
-| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.37% VDD (`u_tile2`), 1.24% VSS (`u_tile3`) | top-r15 and tile-r10, `make ir-per-instance` |
-| top's own IR drop at virus power | 1.8% (the top's share) | 1.15% VDD, 1.60% VSS | top-r15 after its ECOs, signoff ir |
-| tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r10 with both ECOs, signoff ir (virus window) |
-| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r10 and top-r15 after their ECOs, `make scan-sim-tile scan-sim-top` |
-| cells | about 206,000 placed in all | 225,489 (8 x 24,329 in the tiles, 30,857 in the top) | tile-r10, top-r15, signoff placement |
-| virus power at FF | reported | tile 8.78 mW, block 95.6 mW with the tiles (signoff, virus window); block 94.3 mW, of which 23.9 mW the top's own logic and 8.81 mW a tile (workload 90.1 mW) | tile-r10 and top-r15 signoff; top-r15 and tile-r10, `make power-table` |
-| DRC and LVS, tile | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | tile-r10 with both ECOs, signoff |
-| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 33.6 ps, 22.3 ps | tile-r10 with both ECOs, signoff |
-| data slew, tile | 320 ps | worst 267.9 ps at SS, 226.7 ps at FF | tile-r10 with both ECOs, signoff electrical |
-| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 25.8 ps, 48.9 ps | top-r15 after its ECOs, signoff clocks |
-| data slew, top | 320 ps | worst 311.1 ps at SS (`u_tile4/wr_payload[146]`) | top-r15 after its ECOs, signoff electrical |
-| DRC and LVS, top | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | top-r15 after its ECOs, signoff |
+| tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r12 with both ECOs, signoff |
+| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r18, `make top-final-check` |
+| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r12, top-r18, signoff routing and wire lengths |
+| SLVT share | at most 32% of cells | 24.07% of the tile, 22.29% of the whole block (225,496 cells) | tile-r12 and top-r18 after their ECOs, `make vt-share` |
+| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.37% VDD (`u_tile2`), 1.24% VSS (`u_tile3`) | top-r18 and tile-r12, `make ir-per-instance` |
+| top's own IR drop at virus power | 1.8% (the top's share) | 1.15% VDD, 1.63% VSS | top-r18 after its ECOs, signoff ir |
+| tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r12 with both ECOs, signoff ir (virus window) |
+| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r12 and top-r18 after their ECOs, `make scan-sim-tile scan-sim-top` |
+| cells | about 206,000 placed in all | 225,496 (8 x 24,329 in the tiles, 30,864 in the top) | tile-r12, top-r18, signoff placement |
+| virus power at FF | reported | tile 8.78 mW, block 95.6 mW with the tiles (signoff, virus window); block 94.3 mW, of which 23.8 mW the top's own logic and 8.81 mW a tile (workload 90.1 mW) | tile-r12 and top-r18 signoff; top-r18 and tile-r12, `make power-table` |
+| DRC and LVS, tile | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | tile-r12 with both ECOs, signoff |
+| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 33.6 ps, 22.3 ps | tile-r12 with both ECOs, signoff |
+| data slew, tile | 320 ps | worst 267.9 ps at SS, 226.7 ps at FF | tile-r12 with both ECOs, signoff electrical |
+| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 25.8 ps, 49.4 ps | top-r18 after its ECOs, signoff clocks |
+| data slew, top | 320 ps | worst 304.8 ps at SS (`u_tile5/req_in[193]`) | top-r18 after its ECOs, signoff electrical |
+| DRC and LVS, top | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | top-r18 after its ECOs, signoff |
 
 ## Building
 
@@ -128,9 +112,9 @@ checks, and `doc/integration.rst` is for the chip team. `runs/index.rst` lists e
 decided something. Open items are in `signoff/pending`.
 
 The figures above come from the runs named in the table, whose records are in `runs/`, and
-stand at the commit that carries this README. The tile's sign-off figures are those of run
-tile-r10, the tile part of the keyed `make signoff` from an empty build folder, after both its
-ECOs, from a whole `signoff run` whose record check holds them within 2% of `runs/signoff.csv`
-(written again by the `--record` run inside top-r15's `make signoff`). Rows that name top-r15 come
-from that `make signoff` at commit 95ddc95: its whole `signoff run --record` on both levels and
-its own checks, and the power table from `make power-table` on its databases.
+stand at the commit that carries this README. They come from one clean `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder (tile-r12 and top-r18, flow as at commit
+f77b6bf): its whole `signoff run --record` on both levels, which wrote `runs/signoff.csv`, and its
+own checks, and the power table from `make power-table` on its databases. The hand-off views, the
+drop maps and the pin table in `doc/` were made from top-r15 with tile-r10 and have not been made
+again from top-r18.
