@@ -16,7 +16,8 @@ The buses between the bands cross the tiles on M7, and the white square is the t
 **Status: both levels pass `signoff`; flat timing is open, a miss after three attempts.**
 The clean `make signoff SIGNOFF_ARGS=--record` from an empty build folder (runs tile-r12 and
 top-r18, `runs/tile-r12.rst`, `runs/top-r18.rst`; its flow as at commit f77b6bf, at 6 threads for
-the tile, 12 for the top and 8 for sign-off; 17:32 to 22:41 with the stops to mend its ECO steps)
+the tile, 12 for the top and 8 for sign-off; 5 h 9 min from the empty folder, the stops to mend its
+ECO steps included)
 gives `SIGNOFF PASS miq_tile` (27 checks passed; 116.10 x 58.05 um, 51.9% of its core, setup
 +11.50 ps, hold +7.25 ps) and `SIGNOFF PASS miq` (29 checks passed: setup +2.73 ps at SS, hold
 +3.24 ps at FF, worst data slew 304.8 ps against 320, 0 router violations, the DRC deck of 258
