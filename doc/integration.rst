@@ -272,8 +272,8 @@ comes on top of the tile's own worst drop, and the sum at 1.25 times the virus's
 within 3% (``make ir-per-instance``). On top-r18 with tile-r12 the worst sums were 1.37% on VDD
 (``u_tile2``) and 1.24% on VSS (``u_tile3``), with the top's own drop at 1.15% and 1.63% and the
 tile's at 0.53% and 0.46% of the supply at the virus's power. ``make handoff`` draws both rails of
-the whole block with each tile's own map in place; it has been run on top-r15 with tile-r10
-(``runs/top-r15.rst``).
+the whole block with each tile's own map in place; it has been run on top-r18 with tile-r12
+(``runs/top-r18.rst``).
 
 Open items
 ==========

@@ -290,3 +290,33 @@ final netlists, variant ``veco``; FF libraries and sign-off's FF parasitics):
    FIGURE power_workload_top_own_mw 22.731
    FIGURE power_workload_block_mw 90.082
    POWER TABLE PASS: build/power/power_table.rst
+
+Hand-off views and drop maps
+----------------------------
+
+``make handoff HANDOFF_RUN="top-r18 with tile-r12"`` wrote the views of both levels from the
+databases that sign-off judged (variant ``veco`` and the tile's ``reco``) and read each back:
+
+.. code-block:: text
+
+   handoff read: miq_func.sdc (func) slow max worst slack 2.7 ps
+   handoff read: miq_func.sdc (func) fast min worst slack 3.2 ps
+   HANDOFF READ PASS: miq netlist              (6 sessions a level, both modes, three corners)
+   HANDOFF READ PASS: miq abstract
+   gds: /work/main/build/handoff/miq/miq.gds is build/miq/results/asap7/miq/veco/6_final.gds, as build/signoff/miq/report.json judged it
+   gds: /work/main/build/handoff/miq/miq.gds: top ['miq'], 257 cells, 51 layers, dbu 0.00025 um
+   GDS CHECK PASS: /work/main/build/handoff/miq/miq.gds
+
+The drop maps at 1.25 times the virus's power, each tile's own map in place over the top's drop
+at its pins (``runs/img/ir_*_top_r18.png``, copies of ``build/handoff/ir_*.png``):
+
+.. image:: img/ir_vdd_top_r18.png
+   :width: 500
+   :alt: VDD drop map of top-r18 with tile-r12
+
+.. image:: img/ir_vss_top_r18.png
+   :width: 500
+   :alt: VSS drop map of top-r18 with tile-r12
+
+``make pin-table HANDOFF_RUN=top-r18`` wrote ``doc/pin_table.rst`` from the final DEF: 34 ports,
+796 pins, the same as top-r15's.

@@ -117,6 +117,5 @@ The figures above come from the runs named in the table, whose records are in `r
 stand at the commit that carries this README. They come from one clean `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder (tile-r12 and top-r18, flow as at commit
 f77b6bf): its whole `signoff run --record` on both levels, which wrote `runs/signoff.csv`, and its
-own checks, and the power table from `make power-table` on its databases. The hand-off views, the
-drop maps and the pin table in `doc/` were made from top-r15 with tile-r10 and have not been made
-again from top-r18.
+own checks, the power table from `make power-table`, and the hand-off views, drop maps and pin
+table from `make handoff` and `make pin-table` on its databases.
