@@ -2,9 +2,11 @@
 # repeaters on each tile clock branch longer than CLOCK_PIN_DISTANCE, one in the channel between
 # the tile and its pair partner and one at the pin (flow/lib/clock_pin_repeaters.tcl); then the
 # route ECO (flow/lib/route_eco.tcl) routes those nets again, with every other wire standing.
-# It is a trial step, not part of make signoff; top-clock-trial ran on top-r17's tree database
-# (runs/top-r17.rst: no row between the tiles of a pair), top-clock-eco has not run on a routed top: top-clock-eco-rc gives sign-off's extraction
-# of its result, and FLAT_TOP the flat run over it.
+# It is a trial step, not part of make signoff. top-clock-trial ran on top-r17's tree database
+# (runs/top-r17.rst: no row between the tiles of a pair); top-clock-eco CLOCK_PIN_MODE=wide ran on
+# top-r18's routed top before its ECOs (runs/top-r18.rst: the far tiles' clocks 57 to 107 ps
+# later, flat timing worse). top-clock-eco-rc gives sign-off's extraction of its result, and
+# FLAT_TOP the flat run over it.
 
 TOP_CLOCK_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/ceco
 # The routed database that the step starts from and sign-off's SPEFs of it. By default the
