@@ -38,6 +38,12 @@ namespace eval ::miq_balance {
   variable max_branch_distance 130.0
   # tiles whose registers come this many ps or more ahead of the mean get a clock buffer
   variable tile_early 20.0
+  # a tile clock pin further than this from its driver (um) gets a repeater chain through the
+  # channel between the columns (far_pins): tried from each of far_levels nets above the driver
+  # with each of far_counts repeaters
+  variable far_distance 40.0
+  variable far_levels 3
+  variable far_counts {2 3 4 5}
   # registers whose clock pin is slower than this (ps, slow corner) move to the nearest leaf
   variable max_slew 45.0
   # port registers left out of the window move one by one to a leaf within this distance (um)
@@ -354,6 +360,184 @@ proc ::miq_balance::tile_arrivals {nets latency} {
     }
   }
   return $arrivals
+}
+
+# point at distance s along a path of straight legs
+proc ::miq_balance::along {path s} {
+  set here [lindex $path 0]
+  foreach next [lrange $path 1 end] {
+    lassign $here x0 y0
+    lassign $next x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$s <= $leg || $leg == 0} {
+      set f [expr {$leg == 0 ? 0.0 : $s / $leg}]
+      return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    }
+    set s [expr {$s - $leg}]
+    set here $next
+  }
+  return $here
+}
+
+# A chain of count repeaters from the net feed (driven from x y) to a far pin, along the
+# channel between the columns; returns {insts nets}
+proc ::miq_balance::build_chain {iterm feed fx fy band_y count master} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set geometry [miq_geometry]
+  lassign [dict get $geometry columns] west east
+  lassign [dict get $geometry tile] tile_w
+  set channel_x [expr {($west + $tile_w + $east) / 2.0}]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set path [list [list $fx $fy] [list $channel_x $fy] [list $channel_x $band_y] [list $px $band_y]]
+  set length [expr {abs($channel_x - $fx) + abs($band_y - $fy) + abs($px - $channel_x)}]
+  set insts {}
+  set nets {}
+  set upstream $feed
+  for {set k 0} {$k < $count} {incr k} {
+    set name [odb_unique clkfar_[[$iterm getInst] getName]]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    lassign [along $path [expr {$length * $k / double($count - 1)}]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $upstream
+    [$inst findITerm Y] connect $net
+    lappend insts $inst
+    lappend nets $net
+    set upstream $net
+  }
+  $iterm disconnect
+  $iterm connect $upstream
+  return [list $insts $nets]
+}
+
+proc ::miq_balance::odb_unique {stem} {
+  variable chain_serial
+  if {![info exists chain_serial]} { set chain_serial 0 }
+  incr chain_serial
+  return "${stem}_$chain_serial"
+}
+
+proc ::miq_balance::undo_chain {iterm chain old} {
+  lassign $chain insts nets
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet $old]
+  foreach inst $insts { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+}
+
+# The tree builder clusters the tiles by column, so that the clock pins of u_tile0, u_tile1,
+# u_tile6 and u_tile7, which face the north and south bands, hang on buffers in the center band
+# with about 140 um of wire between, over tiles that have no rows (top-r18: 182 to 187 ps of
+# slew at the pin at placement, 134 to 159 ps once extracted, which slows those tiles' own trees
+# by up to 16 ps at SS where their views give nothing; flat timing missed by 15.7 ps). Adding a
+# buffer at the pin after the tree is balanced made those tiles' clocks 54 to 107 ps later
+# (top-r16, top-r18). Here, before the tiles are balanced, each such pin gets a chain of
+# repeaters: the first beside a net of the tree above the pin's driver, the rest along the center
+# band to the channel between the columns, up or down the channel (which has rows) and along the
+# outer band, the last beside the pin. A first trial with five repeaters fed one stage above the
+# driver put those tiles' registers 96 to 105 ps after the mean: each 50 um stage costs about
+# 40 ps at SS, as on the tree's own trunk. So the chain is tried from each of the far_levels nets
+# above the driver with far_counts repeaters, and each tile keeps the chain that puts its
+# registers nearest the mean; the tile balancing below then adds buffers to tiles left early.
+proc ::miq_balance::far_pins {clock_port ports} {
+  variable far_distance
+  variable far_levels
+  variable far_counts
+  set latency [tile_latency]
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+  estimate_parasitics -placement
+  set nets [tree $clock_port]
+  lassign [measure $nets $ports] mean
+  set arrivals [tile_arrivals $nets $latency]
+  # far pins: {iterm old_net band_y {feed_net x y ...}}
+  set far {}
+  dict for {name info} $nets {
+    set driver [dict get $info driver]
+    if {$driver eq ""} continue
+    foreach iterm [dict get $info macros] {
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lassign [center $driver] dx dy
+      set reach [expr {abs($px - $dx) + abs($py - $dy)}]
+      set pin [pin_name $iterm]
+      if {$reach <= $far_distance} continue
+      # the pin faces the band beyond the tile's edge that it sits on
+      set tbox [[$iterm getInst] getBBox]
+      set band_y [expr {$py > ([$tbox yMin] + [$tbox yMax]) / 2.0 / $dbu ? $py + 1.0 : $py - 1.0}]
+      set feeds {}
+      set inst $driver
+      for {set level 1} {$level <= $far_levels} {incr level} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set feed [$input getNet]
+        set feed_driver ""
+        foreach other [$feed getITerms] {
+          if {[$other isOutputSignal]} { set feed_driver [$other getInst] }
+        }
+        if {$feed_driver eq ""} break
+        lassign [center $feed_driver] fx fy
+        lappend feeds [list $feed $fx $fy [[$feed_driver getMaster] getName] $feed_driver]
+        set inst $feed_driver
+      }
+      if {![llength $feeds]} {
+        error "balance: no net of the tree above $pin"
+      }
+      puts [format "balance: far pin %s %.1f um from %s, slew %.1f ps, registers at %+.1f ps, %d nets above" \
+        $pin $reach [$driver getName] [slew $pin] [expr {[dict get $arrivals $iterm] - $mean}] [llength $feeds]]
+      lappend far [list $iterm $name $band_y $feeds]
+    }
+  }
+  if {![llength $far]} return
+
+  set best {}
+  for {set level 1} {$level <= $far_levels} {incr level} {
+    foreach count $far_counts {
+      set made {}
+      foreach item $far {
+        lassign $item iterm old band_y feeds
+        if {$level > [llength $feeds]} continue
+        lassign [lindex $feeds [expr {$level - 1}]] feed fx fy
+        dict set made $iterm [build_chain $iterm $feed $fx $fy $band_y $count $master]
+      }
+      if {![dict size $made]} continue
+      global_connect
+      estimate_parasitics -placement
+      set nets [tree $clock_port]
+      lassign [measure $nets $ports] mean
+      set arrivals [tile_arrivals $nets $latency]
+      dict for {iterm chain} $made {
+        set offset [expr {[dict get $arrivals $iterm] - $mean}]
+        set pin [pin_name $iterm]
+        puts [format "balance: far pin %s, %d repeaters from level %d: pin at %.1f ps, slew %.1f ps, registers at %+.1f ps" \
+          $pin $count $level [arrival $pin] [slew $pin] $offset]
+        if {![dict exists $best $iterm] || abs($offset) < abs([lindex [dict get $best $iterm] 2])} {
+          dict set best $iterm [list $level $count $offset]
+        }
+      }
+      foreach item $far {
+        set iterm [lindex $item 0]
+        if {[dict exists $made $iterm]} { undo_chain $iterm [dict get $made $iterm] [lindex $item 1] }
+      }
+    }
+  }
+  # the chosen chains, built again
+  foreach item $far {
+    lassign $item iterm old band_y feeds
+    lassign [dict get $best $iterm] level count offset
+    lassign [lindex $feeds [expr {$level - 1}]] feed fx fy
+    lassign [build_chain $iterm $feed $fx $fy $band_y $count $master] insts
+    puts [format "balance: far pin %s keeps %d repeaters from %s (level %d), %s to %s, registers at %+.1f ps" \
+      [pin_name $iterm] $count [$feed getName] $level [[lindex $insts 0] getName] [[lindex $insts end] getName] $offset]
+  }
+  global_connect
 }
 
 # The builder balances a tile's clock pin against the view's latest clock path, so the tiles'
@@ -706,6 +890,7 @@ proc ::miq_balance::run {clock_port} {
     }
   }
 
+  far_pins $clock_port $ports
   tile_pins $clock_port $ports
 
   estimate_parasitics -placement
