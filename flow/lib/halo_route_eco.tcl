@@ -45,9 +45,11 @@ proc halo_keepout_boxes {} {
             if {[$box getTechLayer] ne $tech_layer || $cy < [$box yMin] || $cy > [$box yMax]} {
                 continue
             }
-            if {[$box xMin] >= $cx && [$box xMin] - $cx < 0.1 * $dbu} {
+            # a spacing lies beside the obstruction's edge, a short just inside it (top-r19: an
+            # M6 wire 3 nm into the halo beside the column channel)
+            if {abs([$box xMin] - $cx) < 0.1 * $dbu && ($cx <= [$box xMin] || [$box xMax] - $cx >= 0.1 * $dbu)} {
                 set edge [list east [$box xMin] [$box yMin] [$box yMax]]
-            } elseif {[$box xMax] <= $cx && $cx - [$box xMax] < 0.1 * $dbu} {
+            } elseif {abs($cx - [$box xMax]) < 0.1 * $dbu} {
                 set edge [list west [$box xMax] [$box yMin] [$box yMax]]
             }
         }
