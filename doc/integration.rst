@@ -287,8 +287,10 @@ tiles' first cells (158.9 ps). The tile's Liberty views are written with an idea
 clock pin and have no table over that pin's slew; a parent that integrates the tile must deliver
 its clock with at most 30 ps of slew at the pin, which top-r18 does at four of its eight tiles
 only. Three attempts to buffer the far tile clock pins after the top's tree was built put those
-tiles' clocks 54 to 109 ps late (``signoff/pending``); the pin buffers are to be placed before the
-tree is built, and the top laid out again. The pin table is top-r18's. The notes on the views
+tiles' clocks 54 to 109 ps late (``signoff/pending``). A fourth, repeater chains to those pins built
+while the tree is balanced (run top-r19), brought the slew at their first cells to 22.0 ps, but the
+top's ECO steps then ended at -29.6 ps of setup at SS, so the chains are off in the flow and the
+delivered top is top-r18's. The pin table is top-r18's. The notes on the views
 name tile-r8, where their corrections were first measured.
 
 Figures that the runs measure (area, timing, power, drop) are in the README and in

@@ -338,3 +338,13 @@ it. Area is standard-cell area without fill.
      - 0 router violations, DRC and LVS pass
      - 4,769.4 um2 (30,864 cells)
      - `top-r18 <top-r18.rst>`_
+   * - top-r19
+     - top
+     - make signoff --record over top-r18's build folder with tile-r12 kept; fourth attempt on flat timing: repeater chains to the far tiles' clock pins built while the tree is balanced; tile clock slew 22.0 ps at SS (158.9 before); route ECOs lost their repair routing the changed nets; chains switched off in the flow
+     - -29.6 ps (last ECO's own figure)
+     - 
+     - +3.0 ps
+     - 0
+     - 0 router violations after the port ECO
+     - 
+     - `top-r19 <top-r19.rst>`_

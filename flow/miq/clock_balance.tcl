@@ -890,7 +890,10 @@ proc ::miq_balance::run {clock_port} {
     }
   }
 
-  far_pins $clock_port $ports
+  # CLOCK_FAR_PINS = 1 builds the far pins' chains (flow/miq/config.mk: off, see there)
+  if {[info exists ::env(CLOCK_FAR_PINS)] && $::env(CLOCK_FAR_PINS) eq "1"} {
+    far_pins $clock_port $ports
+  }
   tile_pins $clock_port $ports
 
   estimate_parasitics -placement

@@ -1,0 +1,153 @@
+Run top-r19: repeater chains to the far tiles' clock pins, built before the tiles are balanced
+=============================================================================================
+
+top-r19 is the top laid out again from synthesis by ``make signoff SIGNOFF_ARGS=--record`` at
+commit 592f047, over the build folder of top-r18 and tile-r12 (the tile's steps were kept, their
+inputs unchanged), at the pinned 12 threads (sign-off at 8). Its one change is the fourth attempt
+on the flat-timing miss: the far tiles' clock pins get their repeaters while the top's tree is
+being balanced (``flow/miq/clock_balance.tcl``, ``far_pins``), not after it.
+
+The cause, as read on top-r18's tree (placement parasitics, SS)
+---------------------------------------------------------------
+
+The tree builder clustered the tiles by column (``u_tile1`` with ``u_tile3``, ``u_tile0`` with
+``u_tile2``, and so on), so one buffer in the center band drives a near tile and a far one:
+
+.. code-block:: text
+
+   clkbuf_0_clk_core (134.4,163.9) out 97.4 ps
+     clkbuf_1_1_0_clk_core (169.5,163.6) out 139.2 ps
+       wire25027 BUFx16f (181.9,183.3) out 177.8 ps
+         u_tile1/clk  (pin at 198.4, 306.0)  arrival 237.8 ps, slew 181.7 ps
+         clkbal_tile_1_u_tile3 -> clkbal_tile_5_u_tile3 -> u_tile3/clk  252.0 ps, slew 15.6 ps
+
+The far pin lies 120 um further on, across two tiles without rows; the repair buffer stands at the
+center band's end of that wire. The tile's views are written with an ideal edge at the pin, so
+the slew's cost inside the tile (up to 16 ps at SS) is seen by flat timing only.
+
+The step
+--------
+
+Before the tiles are balanced, each tile pin more than 40 um from its driver gets a chain of
+BUFx12 repeaters: the first beside a net of the tree above the pin's driver, then along the
+center band to the channel between the columns, up or down the channel (which has rows) and
+along the outer band, the last beside the pin. A first trial fed one stage above the driver with
+five repeaters (50 um apart) put those tiles 96 to 105 ps after the mean: each stage costs about
+40 ps at SS, as on the tree's own trunk. The step therefore tries each of the three nets above
+the driver with two to five repeaters and keeps, per tile, the chain that puts the tile's
+registers nearest the mean of the top's registers. From the run's CTS log:
+
+.. code-block:: text
+
+   balance: far pin u_tile1/clk 138.3 um from wire25027, slew 188.5 ps, registers at -10.9 ps, 3 nets above
+   balance: far pin u_tile0/clk 139.9 um from wire25026, slew 194.2 ps, registers at +5.3 ps, 3 nets above
+   balance: far pin u_tile1/clk keeps 3 repeaters from clknet_0_clk_core (level 2), registers at +2.0 ps
+   balance: far pin u_tile0/clk keeps 4 repeaters from net25021 (level 3), registers at -2.1 ps
+   balance: far pin u_tile7/clk keeps 4 repeaters from net25021 (level 3), registers at +0.6 ps
+   balance: far pin u_tile6/clk keeps 3 repeaters from net25021 (level 3), registers at +5.8 ps
+   balance: final, mean 443.6 ps over 2299 registers, port registers 402.6 to 477.6 ps (591)
+
+.. image:: img/top_r19_clock.png
+   :width: 480
+   :alt: clock tree of top-r19's routed top at SS, coloured by latency, with the chains to the far tiles' pins
+
+The routed top's clock tree at SS as the flow's final report draws it (coloured by latency): the
+chains to ``u_tile0`` and ``u_tile1`` run up the channel between the columns to the north band,
+those to ``u_tile6`` and ``u_tile7`` down it to the south band.
+
+The near tiles lost the far tiles' load from their drivers and took one more balance buffer each
+(``clkbal_tile_*``: ten in all against six). The chains after legalization (``u_tile0``):
+
+.. code-block:: text
+
+   wire25022 (70.6,176.8) out 52.0 ps
+     clkfar_u_tile0_172 (71.1,177.1) 87.4 ps -> clkfar_u_tile0_173 (144.0,196.3) 143.1 ps
+       -> clkfar_u_tile0_174 (144.0,288.4) 199.5 ps -> clkfar_u_tile0_175 (69.2,308.3) 253.2 ps
+         u_tile0/clk arrival 254.0 ps, slew 16.9 ps
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-r18
+     - top-r19
+   * - tree, after the post-tree repair: setup at SS (flow)
+     - -11.44 ps
+     - -6.61 ps
+   * - global route: overflow, wire length, M7
+     - none, 975,180 um, 23.83%
+     - none, 966,642 um, 23.86%
+   * - global route repair: setup at SS, hold buffers
+     - -11.07 ps, 352
+     - -8.77 ps, 388
+   * - detailed route: violations after 20 iterations, time
+     - 24, 50 min
+     - 16, 55 min
+   * - sign-off's extraction of the routed top: setup SS, hold FF (the ECO's first line)
+     - -24.2 ps, -4.9 ps
+     - -62.8 ps, -7.5 ps
+   * - flat timing on the routed top before its ECOs, func SS: setup, hold, tile clock slew
+     - -37.4 ps, +24.8 ps, 158.9 ps
+     - -49.3 ps, +23.8 ps, 22.0 ps
+   * - the same, func FF
+     - +318.4 ps, -4.9 ps, 155.4 ps
+     - +304.6 ps, -10.1 ps, 15.1 ps
+
+The far tiles' clocks now reach their first cells within the flat check's 30 ps (22.0 ps at SS,
+15.1 ps at FF, against 158.9 and 155.4), and flat timing now reads the same misses as the top's
+own sign-off rather than hidden ones: before the ECOs the worst flat path at SS is
+``u_tile1``'s row valid into ``u_alloc.ready_q`` (-49.3 ps; the top's own extraction -62.8 ps),
+and at FF a row write from ``u_alloc.wr_payload[138]`` into ``u_tile1``, whose registers are
+clocked 96 ps after the launching register (-10.1 ps; the top's own -7.5 ps). Both lie on port
+paths that the top's ECO steps repair against sign-off's extraction.
+
+ECO steps
+---------
+
+.. code-block:: text
+
+   eco before: setup SS -62.8 ps, hold FF -7.5 ps, SLVT 10.61%
+   eco after: setup SS -33.4 ps, hold FF -7.5 ps, SLVT 11.04%                  (131 swaps in 3 passes)
+   route eco timing repair: setup SS 3.62 ps, hold FF 3.29 ps
+   route eco: detailed route of 483 nets in 28.1 min, 1 violations
+   route eco after: setup SS -80.23 ps, hold FF -9.71 ps
+   port eco (route eco) timing repair: setup SS -1.61 ps, hold FF 3.18 ps
+   route eco: detailed route of 269 nets in 16.9 min, 0 violations
+   route eco after: setup SS -40.06 ps, hold FF 3.01 ps
+   last threshold-voltage eco after: setup SS -29.6 ps, hold FF 3.0 ps, SLVT 11.35%   (18 swaps)
+
+The route ECO left one M6 short, ``bus_rep_net22627`` 3 nm inside the routing halo beside the
+column channel (138.485 to 138.488 um), and the port ECO's halo keep-out looked for an
+obstruction beside a violation only, found none and stopped the run (``halo route eco: no
+obstruction beside the Short``); an edge within 0.1 um of the violation now counts from inside
+too (commit f61aebf), and the keyed run went on from the port ECO.
+
+Both route ECOs repaired timing and then lost it routing the nets they had changed, as in
+top-r18, but by far more: top-r18's route ECO routed 255 nets and went from +3.73 to -1.22 ps;
+here it routed 483, ten of them leaf nets of the clock tree whose wires the new hold buffers
+overlapped, and went from +3.62 to -80.23 ps; the port ECO from -1.61 to -40.06 ps. Which paths
+the rerouted nets moved was not read. The last threshold-voltage ECO left -29.6 ps at SS, where
+top-r18 signs off at +2.73 ps.
+
+.. image:: img/top_r19.png
+   :width: 480
+   :alt: routed top of top-r19 after its ECOs, metals M2 to M7
+
+The final top (variant ``veco``), M2 to M7, rendered by ``scripts/layout_image.py`` with
+``--layers 20/0,30/0,40/0,50/0,60/0,70/0``.
+
+Result
+------
+
+The fourth attempt removes the cause of the flat-timing miss that the three before it left (the
+clock slew at the far tiles' first cells, 22.0 ps against 30 ps), and flat timing before the ECOs
+reads what the top's own sign-off reads. The top that it gives does not close: its ECO steps end at
+-29.6 ps of setup at SS. The repeater chains are therefore switched off in the flow
+(``CLOCK_FAR_PINS = 0`` in ``flow/miq/config.mk``), so that the top's flow is top-r18's again
+(with the halo fix above, which top-r18's violations do not reach); that flow has not been run
+again at this commit. Flat timing stays in ``signoff/pending`` as a miss after four attempts. The chains' next
+use needs a route ECO that keeps the clock tree's wires where they stand (no hold buffer placed
+over a clock wire, or the clock nets kept out of the nets routed again).

@@ -13,7 +13,7 @@ allocation, the predictor, event capture, the grant merge and the register port.
 The routed top of run top-r18 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
 The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
-**Status: both levels pass `signoff`; flat timing is open, a miss after three attempts.**
+**Status: both levels pass `signoff`; flat timing is open, a miss after four attempts.**
 The clean `make signoff SIGNOFF_ARGS=--record` from an empty build folder (runs tile-r12 and
 top-r18, `runs/tile-r12.rst`, `runs/top-r18.rst`; its flow as at commit f77b6bf, at 6 threads for
 the tile, 12 for the top and 8 for sign-off; 5 h 9 min from the empty folder, the stops to mend its
@@ -33,15 +33,16 @@ fails the limit of 30 ps on the clock slew at the tiles' first cells (158.9 ps a
 drives the clock pins of `u_tile0`, `u_tile1`, `u_tile6` and `u_tile7`, which face away from the
 center band, over about 140 um of wire, and the tile's Liberty view, written with an ideal clock
 edge, does not carry what that slew costs the tile's own tree (up to 16 ps at SS), so the top's
-sign-off reads those launches early. Three attempts each added buffers on the far branches after
-the top's tree was built, and each put the far tiles' clocks 54 to 109 ps later than the tree had
-balanced them: a buffer at the pin (top-r16), a repeater halfway and one at the pin (top-r17, no
-row between the tiles of a pair), and a buffer at the pin with the branch on a 0.16 um M7 rule
-(top-r18, routed: the router kept the branches on M4 to M6; flat func SS -108.7 ps and func FF
-hold -57.3 ps against -37.4 and -4.9 ps without it, though the tile clock slew met 30 ps). The miss
-stands in `signoff/pending` with its figures and cause; removing it needs the pin buffers placed
-before the top's tree is built, or the tile's clock pin on the edge that faces the center band,
-and a new layout of the top. `ENTRIES` is 96, the low end of its range: the block places 225,496
+sign-off reads those launches early. Four attempts missed. Three added buffers on the far
+branches after the top's tree was built and put the far tiles' clocks 54 to 109 ps later than the
+tree had balanced them (top-r16, top-r17, top-r18). The fourth (top-r19, `runs/top-r19.rst`)
+built repeater chains to those pins through the channel between the columns while the tree was
+balanced: the slew at the tiles' first cells fell to 22.0 ps and flat timing before the ECOs read
+what the top's own extraction read, but the route ECOs lost their repair when they routed the
+changed nets again (ten clock leaf nets among them) and the top ended at -29.6 ps of setup at SS.
+The chains are therefore switched off in the flow (`CLOCK_FAR_PINS = 0`), which is top-r18's again
+and has not been rerun since; the miss stands in `signoff/pending` with its figures and cause.
+`ENTRIES` is 96, the low end of its range: the block places 225,496
 cells (8 x 24,329 in the tiles, 30,864 in the top, top-r18) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
@@ -55,7 +56,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r12 with both ECOs, signoff |
 | `clk_core` setup at SS, top | as above | +2.73 ps | top-r18 after its ECOs, signoff |
 | `clk_core` hold at FF, top | as above | +3.24 ps | top-r18 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.7 ps at 5 endpoints (TNS -32.5 ps), hold +24.8 ps; func FF: setup +318.3 ps, hold +2.6 ps; shift: +5.35 ns and +27.1 ps at SS, +5.61 ns and +3.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by three attempts) | top-r18 and tile-r12, `make flat-timing` |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.7 ps at 5 endpoints (TNS -32.5 ps), hold +24.8 ps; func FF: setup +318.3 ps, hold +2.6 ps; shift: +5.35 ns and +27.1 ps at SS, +5.61 ns and +3.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by four attempts; top-r19's chains: tile clock slew 22.0 ps, top setup -29.6 ps after its ECOs) | top-r18 and tile-r12, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
@@ -119,3 +120,7 @@ SIGNOFF_ARGS=--record` from an empty build folder (tile-r12 and top-r18, flow as
 f77b6bf): its whole `signoff run --record` on both levels, which wrote `runs/signoff.csv`, and its
 own checks, the power table from `make power-table`, and the hand-off views, drop maps and pin
 table from `make handoff` and `make pin-table` on its databases.
+Run top-r19 (the repeater chains to the far tiles' clock pins, from commit 592f047 with the
+halo fix of f61aebf) is an attempt recorded in `runs/top-r19.rst`; none of its figures stand
+above. With the chains switched off, the top's flow at this commit is that of f77b6bf with the
+halo fix, and it has not been run again from an empty folder.
