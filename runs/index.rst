@@ -340,8 +340,8 @@ it. Area is standard-cell area without fill.
      - `top-r18 <top-r18.rst>`_
    * - top-r19
      - top
-     - make signoff --record over top-r18's build folder with tile-r12 kept; fourth attempt on flat timing: repeater chains to the far tiles' clock pins built while the tree is balanced; tile clock slew 22.0 ps at SS (158.9 before); route ECOs lost their repair routing the changed nets; chains switched off in the flow
-     - -29.6 ps (last ECO's own figure)
+     - make signoff --record over top-r18's build folder with tile-r12 kept; fourth attempt on flat timing: repeater chains to the far tiles' clock pins built while the tree is balanced; tile clock slew 22.0 ps at SS (158.9 before); route ECOs lost their repair routing the changed nets; signoff FAIL (setup -29.6 ps at SS, 4 pins at 349.3 ps of slew); flat func SS -21.0 ps, func FF hold -0.7 ps; chains switched off in the flow
+     - -29.6 ps
      - 
      - +3.0 ps
      - 0

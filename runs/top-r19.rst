@@ -139,6 +139,32 @@ top-r18 signs off at +2.73 ps.
 The final top (variant ``veco``), M2 to M7, rendered by ``scripts/layout_image.py`` with
 ``--layers 20/0,30/0,40/0,50/0,60/0,70/0``.
 
+Sign-off of the final top (``signoff run --record`` by the keyed run, with tile-r12; the
+record it wrote to ``runs/signoff.csv`` was not kept):
+
+.. code-block:: text
+
+   FAIL  slack: setup/func/SS -0.029599 ns (at least 0), u_tile0/row_valid[1] to u_alloc.ready_q$_DFF_P_/D;
+         4 of 10252 endpoints miss, by 0.0491 ns in all
+   FAIL  electrical: slew/func/SS 4 pins over; worst _25789_/B 0.3493 ns (at most 0.32)
+   PASS  clocks: port skew 45.1 ps at SS (at most 55.6), clock slew 25.97 ps at TT
+   PASS  drc, lvs, routing, ir, levels, goals
+   SIGNOFF FAIL miq (not signed off): 27 passed; failed: slack, electrical
+
+Flat timing of the final top (``make flat-timing CHECKS_DIR=build/checks_r19``, sign-off's
+extraction, tile-r12's views and SPEF):
+
+.. code-block:: text
+
+   func SS:  setup -21.0 ps (TNS -27.4 ps), hold +26.8 ps, tile clock slew 22.0 ps    FAIL
+   func FF:  setup +304.8 ps, hold -0.7 ps, tile clock slew 15.1 ps                   FAIL
+   shift SS: setup +5.32 ns, hold +27.1 ps                                             PASS
+   shift FF: setup +5.59 ns, hold +3.0 ps                                              PASS
+
+Flat timing now misses by less than the top's own sign-off at SS (-21.0 against -29.6 ps), where
+top-r18 passed sign-off at +2.73 ps and missed flat by 15.7 ps: what remains is the top's own
+closure, not the tiles' clock. At FF flat hold reads 3.7 ps below the top's own (+3.0 ps).
+
 Result
 ------
 

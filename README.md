@@ -39,7 +39,8 @@ tree had balanced them (top-r16, top-r17, top-r18). The fourth (top-r19, `runs/t
 built repeater chains to those pins through the channel between the columns while the tree was
 balanced: the slew at the tiles' first cells fell to 22.0 ps and flat timing before the ECOs read
 what the top's own extraction read, but the route ECOs lost their repair when they routed the
-changed nets again (ten clock leaf nets among them) and the top ended at -29.6 ps of setup at SS.
+changed nets again (ten clock leaf nets among them), and its sign-off failed (setup -29.6 ps at
+SS, 4 pins at 349.3 ps of slew), with flat timing at -21.0 ps (func SS) and -0.7 ps of hold (func FF).
 The chains are therefore switched off in the flow (`CLOCK_FAR_PINS = 0`), which is top-r18's again
 and has not been rerun since; the miss stands in `signoff/pending` with its figures and cause.
 `ENTRIES` is 96, the low end of its range: the block places 225,496
@@ -56,7 +57,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r12 with both ECOs, signoff |
 | `clk_core` setup at SS, top | as above | +2.73 ps | top-r18 after its ECOs, signoff |
 | `clk_core` hold at FF, top | as above | +3.24 ps | top-r18 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.7 ps at 5 endpoints (TNS -32.5 ps), hold +24.8 ps; func FF: setup +318.3 ps, hold +2.6 ps; shift: +5.35 ns and +27.1 ps at SS, +5.61 ns and +3.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by four attempts; top-r19's chains: tile clock slew 22.0 ps, top setup -29.6 ps after its ECOs) | top-r18 and tile-r12, `make flat-timing` |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.7 ps at 5 endpoints (TNS -32.5 ps), hold +24.8 ps; func FF: setup +318.3 ps, hold +2.6 ps; shift: +5.35 ns and +27.1 ps at SS, +5.61 ns and +3.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by four attempts; top-r19's chains: tile clock slew 22.0 ps, flat func SS -21.0 ps, top sign-off -29.6 ps) | top-r18 and tile-r12, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
