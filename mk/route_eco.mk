@@ -5,7 +5,7 @@
 ROUTE_ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_tile_eco/parasitics
 ROUTE_ECO_RESULTS   = $(TILE_WORK)/results/asap7/miq_tile/reco
 
-.PHONY: tile-route-eco tile-route-eco-views signoff-top-eco-parasitics top-route-eco top-route-eco-repair
+.PHONY: tile-route-eco tile-route-eco-views
 
 tile-route-eco: ## tile: cells added or resized on the variant 'eco', changed nets routed again, to GDS in the variant 'reco'
 	mkdir -p $(ROUTE_ECO_RESULTS)
@@ -25,56 +25,3 @@ tile-route-eco-views: ## tile: LEF and one Liberty view per corner of the varian
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	grep -h "^views:" $(TILE_WORK)/logs/asap7/miq_tile/reco/views_*.log; \
 	exit $$failed
-
-# The top as on the tile, from its variant 'eco'. Design repair is left out and timing repair
-# keeps to resizing and pin swaps: on top-r10, routed before the SDC held every pin to 320 ps,
-# the former buffered hundreds of tile inputs, and the latter's new buffers on a bus into u_tile6
-# left setup at -39.5 ps once routed. The repair-only target stops after the repair and lists
-# what it would change.
-TOP_ROUTE_ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_eco/parasitics
-TOP_ROUTE_ECO_RESULTS   = $(abspath $(BUILD))/miq/results/asap7/miq/reco
-TOP_ROUTE_ECO_ARGS     ?= ROUTE_ECO_DESIGN_REPAIR=0 ROUTE_ECO_SETUP_MOVES="vt_swap sizeup swap" \
-                          $(TOP_ROUTE_ECO_TRIAL_ARGS)
-# Settings tried on top-r19's databases (runs/top-r19.rst, route ECO trials) and not yet run
-# through a whole make signoff, so empty here: the top's layers for the ECO's global routes
-# (M7 over the tiles, flow/lib/top_eco_layers.tcl), 13 ps of hold uncertainty at the tiles'
-# clock pins in the repair (the SDC's 8 ps and 5 ps for the clock slew at the pin that the tile's
-# views do not carry), and the nets routed again inside the guides of the top's own global route:
-#   TOP_ROUTE_ECO_TRIAL_ARGS = ROUTE_ECO_GRT_TCL=$(CURDIR)/flow/lib/top_eco_layers.tcl \
-#     ROUTE_ECO_HOLD_PIN_UNCERTAINTY="u_tile*/clk 13" ROUTE_ECO_KEEP_GUIDES=1
-TOP_ROUTE_ECO_TRIAL_ARGS ?=
-# nets in the detailed router's last violations are routed again as well
-TOP_ROUTE_DRC          ?= $(abspath $(BUILD))/miq/reports/asap7/miq/base/5_route_drc.rpt
-
-signoff-top-eco-parasitics: ## signoff's extraction of the top after its threshold-voltage ECO
-	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -D top_results=$(TOP_ECO_RESULTS) \
-	  --only parasitics -j $(THREADS) --out $(BUILD)/signoff/miq_eco
-
-define top_route_eco
-	mkdir -p $(TOP_ROUTE_ECO_RESULTS)
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_ROUTE_ECO_RESULTS)/
-	cp constraints/miq_func.sdc $(TOP_ROUTE_ECO_RESULTS)/eco_input.sdc
-	$(TOP_FLOW) FLOW_VARIANT=reco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=$(1) ECO_SPEF_DIR=$(abspath $(TOP_ROUTE_ECO_SPEF_DIR)) CORNERS="slow fast typical" \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) ROUTE_ECO_DRC=$(TOP_ROUTE_DRC) $(2)
-endef
-
-top-route-eco: $(TILE_PORTS) ## top: cells added or resized on the variant 'eco', changed nets routed again, to GDS in the variant 'reco'
-	$(call top_route_eco,6_route_eco,)
-	$(TOP_FLOW) FLOW_VARIANT=reco TILE_VIEWS=$(TOP_TILE_VIEWS) do-6_report do-gds
-
-top-route-eco-repair: $(TILE_PORTS) ## top: the repair part of top-route-eco alone, which lists its changes and writes nothing
-	$(call top_route_eco,6_route_eco_repair,ROUTE_ECO_REPAIR_ONLY=1)
-
-# in a variant of its own, so that the variant 'reco' of a keyed run stays as it is
-TOP_ROUTE_ECO_GRT_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/recogrt
-
-.PHONY: top-route-eco-grt
-top-route-eco-grt: $(TILE_PORTS) ## top: top-route-eco up to the global route of its changed nets, with each long net's layers before and in its guides, in the variant 'recogrt'
-	mkdir -p $(TOP_ROUTE_ECO_GRT_RESULTS)
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_ROUTE_ECO_GRT_RESULTS)/
-	cp constraints/miq_func.sdc $(TOP_ROUTE_ECO_GRT_RESULTS)/eco_input.sdc
-	$(TOP_FLOW) FLOW_VARIANT=recogrt TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_route_eco_grt ECO_SPEF_DIR=$(abspath $(TOP_ROUTE_ECO_SPEF_DIR)) CORNERS="slow fast typical" \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) \
-	  ROUTE_ECO_DRC=$(TOP_ROUTE_DRC) ROUTE_ECO_GRT_ONLY=1

@@ -3,9 +3,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set ::clock_tree_built 1
 load_design 6_final.odb eco_input.sdc
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) [dict get {slow SS fast FF typical TT} $corner].spef]
+proc read_eco_spef {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) [dict get {slow SS fast FF typical TT} $corner].spef]
+    }
 }
+read_eco_spef
 set_thread_count $::env(NUM_CORES)
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
@@ -295,6 +298,30 @@ if {![info exists ::env(ROUTE_ECO_TIMING_REPAIR)] || $::env(ROUTE_ECO_TIMING_REP
     repair_timing -setup -setup_margin $setup_margin {*}$moves
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     report_state "timing repair"
+    # The repair estimates every net that it touches from placement, also a long crossing whose
+    # wire stays: on top-r19's route ECO a resized load made bus_rep_net22631 (131 um) read 22.7 fF
+    # of wire where sign-off's extraction gives 46.5 fF, and the repair's gain on that path was lost
+    # once routed. ROUTE_ECO_SPEF_ROUNDS rounds read sign-off's parasitics again after the repair, so
+    # that each net that keeps its pins (resized or swapped cells, whose wire the route keeps or
+    # follows) is timed by its extracted wire again, and repair what then shows; nets with new or
+    # lost pins keep their estimates.
+    set rounds [expr {[info exists ::env(ROUTE_ECO_SPEF_ROUNDS)] ? $::env(ROUTE_ECO_SPEF_ROUNDS) : 0}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        read_eco_spef
+        report_state "extracted parasitics read again, round $round"
+        set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
+            break
+        }
+        repair_timing -setup -setup_margin $setup_margin {*}$moves
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        report_state "timing repair, round $round"
+    }
+    if {$rounds > 0} {
+        read_eco_spef
+        report_state "timing repair, extracted parasitics read again"
+    }
 }
 report_check_types -max_slew -max_capacitance -violators
 
