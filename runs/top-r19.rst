@@ -257,8 +257,8 @@ What the trials show: routing the changed nets on the top's layers is needed (A 
 -17.1 ps), keeping the old guides does not by itself keep the repair (C), and a clock net routed
 again moves its leaves by 12 ps or more, so the ECO should not route clock nets again (the
 router's short at the halo wants a fix in the base route instead). The settings of B and C stay
-behind ``TOP_ROUTE_ECO_TRIAL_ARGS`` (``mk/route_eco.mk``), empty in the flow, since no whole run
-has used them.
+behind ``TOP_ROUTE_ECO_TRIAL_ARGS``, empty in the flow at that point, since no whole run had used
+them (B's settings later went into the flow with the rounds below, ``mk/top_route_eco.mk``).
 
 The repair's own view was then read (``make top-route-eco-repair`` with trial B's settings, which
 now ends with the three worst paths as the repair sees them). On the path of trial C's worst
@@ -269,3 +269,61 @@ where sign-off's extraction of the same wire gives 94.8 ps with 36.1 fF: the rep
 that estimates changed nets from the session's global routes instead
 (``est::set_parasitics_src global_routing``) stopped with a floating-point exception in the same
 session, and was not tried further.
+
+Reading sign-off's parasitics again after the repair (trials D1 and D2)
+------------------------------------------------------------------------
+
+``flow/lib/route_eco.tcl`` now takes ``ROUTE_ECO_SPEF_ROUNDS``: after the repair it reads
+sign-off's parasitics again, so that every net that keeps its pins is timed by its extracted wire,
+and repairs what then shows, for up to that many rounds. The repair-only target with B's settings
+and three rounds read:
+
+.. code-block:: text
+
+   route eco timing repair: setup SS 3.62 ps, hold FF 3.29 ps
+   route eco extracted parasitics read again, round 1: setup SS -25.87 ps, hold FF 3.29 ps
+   route eco timing repair, round 1: setup SS 3.56 ps
+   route eco extracted parasitics read again, round 2: setup SS -18.65 ps
+   route eco timing repair, round 2: setup SS 3.20 ps
+   route eco extracted parasitics read again, round 3: setup SS -2.35 ps
+   route eco timing repair, round 3: setup SS 3.77 ps
+   route eco timing repair, extracted parasitics read again: setup SS -0.11 ps, hold FF 3.29 ps
+
+The first repair's +3.62 ps reads -25.87 ps on the wires that already stood, which is where trials
+A to C lost it. Whole route ECOs with six rounds (``make top-route-eco``, own build folders):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings
+     - nets routed, time, violations
+     - setup SS: after the rounds, routed; hold FF routed
+   * - D1
+     - B and six rounds (the flow's settings from commit de9652b), 6 threads
+     - 610, 29.6 min, 3
+     - +3.11 ps, -17.16 ps; -10.01 ps
+   * - D2
+     - D1, and the nets routed again inside their old guides, 4 threads
+     - 610, 61.3 min, 13
+     - +3.11 ps, -13.46 ps; -7.57 ps
+
+The worst paths once routed (the routed top with the ECO's own extraction, SS and FF):
+
+.. code-block:: text
+
+   D1 -17.16 ps  u_tile1/gnt_payload[21] -> u_merge.iss_payload[21]: net30293, one of the nets in the
+                 base route's violations (an M6 line end in the halo at x = 149.404 um), routed again,
+                 161.9 ps into _27032_ (OR4x1) at 73.8 ps of slew
+   D1 -11.06 ps  u_alloc.given[0] -> given[76]: launched through clknet_4_8_0_clk_core_regs, routed
+                 again for its own short in the halo, 85.4 ps of slew at the leaf buffer (120.6 ps)
+   D1 hold -10.01 ps at u_alloc.wr_valid[3] (SI), -5.20 ps at u_alloc.in_count[1] (D)
+   D2 -13.46 ps  u_alloc.ready_q; -10.04 ps u_alloc.given[76]; hold -7.57 ps at u_alloc.wr_valid[3]
+
+The rounds remove the repair's estimate error: what remains comes from clock nets routed again.
+In D2 these were clknet_4_8_0_clk_core_regs (a violation of the base route) and nine leaf nets
+whose M1 or M2 wires lay over a new hold buffer; the registers that miss setup as launch and hold
+as capture hang on them. D2 also left the clock net's short at (138.165, 280.70) um on M6, the
+spot that stopped trial C's port ECO, so the flow takes D1's settings. Not yet done: keeping hold
+buffers off clock wires, and a base route without the halo line ends (all of its violations lie
+0 to 67 nm inside the halo's outer edge beside the channel between the columns, outside the tiles).
