@@ -289,8 +289,10 @@ its clock with at most 30 ps of slew at the pin, which top-r20 does at four of i
 only. Three attempts to buffer the far tile clock pins after the top's tree was built put those
 tiles' clocks 54 to 109 ps late (``signoff/pending``). A fourth, repeater chains to those pins built
 while the tree is balanced (run top-r19), brought the slew at their first cells to 22.0 ps, but the
-top's ECO steps then ended at -29.6 ps of setup at SS, so the chains are off in the flow and the
-delivered top is top-r20's. The pin table is top-r20's. The notes on the views
+top's ECO steps then ended at -29.6 ps of setup at SS. A fifth (run top-r21), the chains with a
+route ECO that times its changes by their extracted wires, missed flat timing at one endpoint by
+9.7 ps while the top's own sign-off failed (-16.8 ps, 3 shorts against the tiles' routing halo), so
+the chains are off in the flow and the delivered top is top-r20's. The pin table is top-r20's. The notes on the views
 name tile-r8, where their corrections were first measured.
 
 Figures that the runs measure (area, timing, power, drop) are in the README and in

@@ -368,3 +368,23 @@ it. Area is standard-cell area without fill.
      - 3 (B), 13 (C)
      - 
      - `top-r19 <top-r19.rst>`_
+   * - top-r19, trials D1 and D2
+     - top
+     - the route ECO on top-r19's databases with six rounds of sign-off's parasitics after its repair: the repair's estimate error gone (+3.62 ps repaired read -25.87 ps on the extracted wires; after the rounds +3.11 ps), routed D1 -17.16 ps, D2 (old guides kept) -13.46 ps; what remains comes from clock nets routed again
+     - -17.16 ps (D1)
+     -
+     - -10.01 ps (D1)
+     -
+     - 3 (D1), 13 (D2)
+     -
+     - `top-r19 <top-r19.rst>`_
+   * - top-r21
+     - top
+     - make signoff --record at de9652b over tile-r12's kept steps (tile sign-off run again, PASS, figures as tile-r12's), the top from synthesis with the far-pin chains on and the route ECO's rounds; identical to top-r19 through its threshold-voltage ECO; ECOs to -16.8 ps; signoff FAIL (slack, routing: 3 M6 shorts against the tile halo); flat func SS -9.7 ps at one endpoint, FF hold +3.2 ps, tile clock slew 22.0 ps
+     - -16.8 ps
+     - -16.8 ps
+     - +3.17 ps
+     - 0
+     - 3 M6 shorts against the halo (signoff routing); DRC and LVS pass
+     - 4,748.2 um2 (30,809 cells)
+     - `top-r21 <top-r21.rst>`_

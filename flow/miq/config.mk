@@ -84,12 +84,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(MIQ_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater chains to the clock pins of the tiles that face the outer bands, built before the tiles
-# are balanced (clock_balance.tcl, far_pins). In run top-r19 they brought the clock slew at those
-# tiles' first cells from 158.9 to 22.0 ps, which flat timing needs (its 30 ps limit), and the ECO
-# steps that followed lost their repair in routing (-29.6 ps of setup at SS); the top's route ECO
-# now times the nets it touches by their extracted wires (mk/top_route_eco.mk). 0 leaves them out,
-# as in run top-r20.
-export CLOCK_FAR_PINS ?= 1
+# are balanced (clock_balance.tcl, far_pins). Off: they bring the clock slew at those tiles' first
+# cells from 158.9 to 22.0 ps, which flat timing needs (its 30 ps limit), but the routed top that
+# they give has not closed through its ECO steps: -29.6 ps of setup at SS in run top-r19, and
+# -16.8 ps in run top-r21 with the route ECO timing its changes by their extracted wires, where
+# top-r20, without them, signs off at +1.79 ps (runs/top-r19.rst, runs/top-r21.rst).
+export CLOCK_FAR_PINS ?= 0
 # balances the port registers' latency (flow/miq/clock_balance.tcl), then sets the port budgets
 # against the tree and repairs timing
 export POST_CTS_TCL           = $(MIQ_FLOW)/post_cts.tcl

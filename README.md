@@ -14,7 +14,7 @@ The routed top of run top-r20 after its ECOs, with its eight tiles (M2 to M7, M7
 The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
 **Status: both levels pass `signoff`, and `signoff run --release` passes on both; flat timing is
-open, a miss after four attempts.** Release 1.0 (`doc/release_notes.rst`) is this state.
+open, a miss after five attempts.** Release 1.0 (`doc/release_notes.rst`) is this state.
 `make signoff SIGNOFF_ARGS=--record` at commit 2584525 (runs tile-r12 and top-r20,
 `runs/tile-r12.rst`, `runs/top-r20.rst`; 6 threads for the tile, 12 for the top, 8 for sign-off),
 over a build folder that held tile-r12's steps, kept the tile's steps (their inputs unchanged since
@@ -35,16 +35,20 @@ session fails the limit of 30 ps on the clock slew at the tiles' first cells (15
 The tree drives the clock pins of `u_tile0`, `u_tile1`, `u_tile6` and `u_tile7`, which face away
 from the center band, over about 140 um of wire, and the tile's Liberty view, written with an
 ideal clock edge, does not carry what that slew costs the tile's own tree (up to 16 ps at SS), so
-the top's sign-off reads those launches early. Four attempts missed. Three added buffers on the
+the top's sign-off reads those launches early. Five attempts missed. Three added buffers on the
 far branches after the top's tree was built and put the far tiles' clocks 54 to 109 ps later than
 the tree had balanced them (top-r16, top-r17, top-r18). The fourth (top-r19, `runs/top-r19.rst`)
 built repeater chains to those pins through the channel between the columns while the tree was
 balanced: the slew at the tiles' first cells fell to 22.0 ps and flat timing before the ECOs read
 what the top's own extraction read, but the route ECOs lost their repair when they routed the
 changed nets again, and its sign-off failed (setup -29.6 ps at SS, 4 pins at 349.3 ps of slew),
-with flat timing at -21.0 ps (func SS) and -0.7 ps of hold (func FF). The chains are switched off
-in the flow (`CLOCK_FAR_PINS = 0`); the miss stands in `signoff/pending` with its figures and
-cause. `ENTRIES` is 96, the low end of its range: the block places 225,490 cells (8 x 24,329 in
+with flat timing at -21.0 ps (func SS) and -0.7 ps of hold (func FF). The fifth (top-r21,
+`runs/top-r21.rst`, `make signoff` at de9652b) used the chains with a route ECO that reads
+sign-off's parasitics again after its repair: flat timing missed at one endpoint by 9.7 ps (func
+SS; func FF hold +3.2 ps, tile clock slew 22.0 ps), but the top's own sign-off failed (setup
+-16.8 ps at SS at that endpoint, 3 M6 shorts against the tiles' routing halo), since ECOs still
+route clock nets and the base route's violation nets again. The chains are switched off in the
+flow (`CLOCK_FAR_PINS = 0`); the miss stands in `signoff/pending` with its figures and cause. `ENTRIES` is 96, the low end of its range: the block places 225,490 cells (8 x 24,329 in
 the tiles, 30,858 in the top, top-r20) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
@@ -58,7 +62,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r12 with both ECOs, signoff |
 | `clk_core` setup at SS, top | as above | +1.79 ps | top-r20 after its ECOs, signoff |
 | `clk_core` hold at FF, top | as above | +4.22 ps | top-r20 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.5 ps at 5 endpoints (TNS -46.7 ps), hold +24.8 ps; func FF: setup +316.8 ps, hold +2.6 ps; shift: +5.34 ns and +27.1 ps at SS, +5.61 ns and +4.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by four attempts; top-r19's chains: tile clock slew 22.0 ps, flat func SS -21.0 ps, top sign-off -29.6 ps) | top-r20 and tile-r12, `make flat-timing` |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.5 ps at 5 endpoints (TNS -46.7 ps), hold +24.8 ps; func FF: setup +316.8 ps, hold +2.6 ps; shift: +5.34 ns and +27.1 ps at SS, +5.61 ns and +4.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by five attempts; top-r19's chains: tile clock slew 22.0 ps, flat func SS -21.0 ps, top sign-off -29.6 ps; top-r21's chains with the route ECO's rounds: flat func SS -9.7 ps at one endpoint, FF hold +3.2 ps, tile clock slew 22.0 ps, top sign-off -16.8 ps and 3 halo shorts) | top-r20 and tile-r12, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
@@ -127,8 +131,10 @@ views, drop maps and pin table from `make handoff` and `make pin-table` on its d
 at f77b6bf) and top-r19 (the repeater chains, from commit 592f047) are recorded in `runs/`; none
 of their figures stand above.
 Since release 1.0 the route ECO (`flow/lib/route_eco.tcl`) has the options of its trials on
-top-r19's databases (`runs/top-r19.rst`, route ECO trials), all off in the flow. Keys follow
-content, so the next `make signoff` runs the tile's route ECO and the top again. `make
+top-r19's databases (`runs/top-r19.rst`) and of run top-r21 (`runs/top-r21.rst`, among them
+`ROUTE_ECO_SPEF_ROUNDS`), all off in the flow, and the top's route-ECO settings stand in
+`mk/top_route_eco.mk`. With them off, the flow is top-r20's; keys follow content, so the next
+`make signoff` runs the tile's route ECO and the top again. `make
 tile-route-eco` was run once at commit e0956c5 and gave the release's tile: the same netlist, the
 same SPEF but for its date line, and a GDS that KLayout's layout compare finds identical. The top
 has not been run again at this commit.
