@@ -18,7 +18,7 @@ TILE_FINAL  = $(BUILD)/miq_tile/results/asap7/miq_tile/reco
 KEYED             = BUILD=$(BUILD) scripts/keyed.sh
 # What each layout step reads: the level's flow (RTL, SDC, configuration and hooks, the shared
 # scripts that the hooks source, the make rules that call it), and for an ECO its own script
-TILE_INPUTS       = rtl constraints/miq_tile.sdc flow/miq_tile flow/lib/pins.tcl flow/lib/scan.tcl \
+TILE_INPUTS       = rtl/miq_pkg.sv rtl/miq_clock_gate.sv $(wildcard rtl/miq_tile*.sv) constraints/miq_tile.sdc flow/miq_tile flow/lib/pins.tcl flow/lib/scan.tcl \
                     flow/lib/port_buffers.tcl flow/lib/post_cts.tcl mk/tile.mk
 TILE_ECO_INPUTS   = constraints/miq_tile.sdc flow/lib/vt_eco.tcl mk/tile.mk
 TILE_RECO_INPUTS  = constraints/miq_tile.sdc flow/lib/route_eco.tcl flow/lib/write_views.tcl mk/route_eco.mk
@@ -103,7 +103,7 @@ define top_layout_steps
 	  $(KEYED) top-veco top-peco-rc $(TOP_FINAL_ECO_RESULTS)/6_final.gds -- $(TOP_ECO_INPUTS) mk/port_eco.mk -- $(SERIAL) top-final-eco
 endef
 
-.PHONY: signoff-layouts
+.PHONY: signoff-layouts signoff-tile-layout
 # The tile's sign-off runs beside the top's layout, which needs only the tile's views.
 signoff: ## every level to GDS, ECO included, the signoff command on each, then the own checks (hours)
 	$(tile_layout_steps)
@@ -117,6 +117,9 @@ signoff-tile-step:
 
 signoff-top-layout-steps:
 	$(top_layout_steps)
+
+signoff-tile-layout: ## the tile's layout steps of make signoff alone, through its ECOs and views
+	$(tile_layout_steps)
 
 signoff-layouts: ## the layout steps of make signoff alone, both levels through their ECOs, without the tile's sign-off run
 	$(tile_layout_steps)
