@@ -557,11 +557,12 @@ Bits not listed read 0 and ignore writes. A write to STATUS is ignored.
 
 Crossing to the core. The ``clk_cfg`` side sends ``PRED_EN``, ``DECAY`` and a clear
 request to the core in a loop of four-phase request and acknowledge transfers through
-two-flop synchronizers. A ``CLEAR`` write flips a toggle bit that every transfer
-carries, and the core clears the table when a transfer's toggle differs from the one it
-took before. The first transfer after a ``clk_cfg`` reset is marked, and the core takes
-its toggle without clearing, as it does in its own first transfer after a core reset, so
-a reset of either domain never clears the table by itself. ``SYNCED`` reads 1 once the core has acknowledged a transfer that the
+two-flop synchronizers. A ``CLEAR`` write is held pending until the next transfer is
+loaded, and that transfer carries the clear. Several ``CLEAR`` writes carried by one
+transfer give one clear, and a write made at the edge that loads a transfer waits for the
+next one. A ``clk_cfg`` reset drops a pending clear, and a reset of either domain never
+clears the table by itself. The three values of one transfer take effect at one
+``clk_core`` edge. ``SYNCED`` reads 1 once the core has acknowledged a transfer that the
 ``clk_cfg`` side started after the last write took effect and after the last ``clk_cfg``
 reset ended.
 

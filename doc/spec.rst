@@ -271,12 +271,18 @@ Register port
 ``PRED_EN``, the table clear and ``DECAY`` are written through a request and acknowledge
 port on ``clk_cfg``. The ``clk_cfg`` side sends their values to the core in a loop of
 four-phase transfers through two-flop synchronizers (``miq_sync2``). The data are held
-stable while the request is high and are taken on the core side under the synchronized
-request. A clear is carried as a toggle bit. The first transfer after a ``clk_cfg`` reset
-is marked, and the core takes the toggle of that transfer, and of its own first transfer
-after a core reset, without clearing, so a reset of either domain can't create a clear. The core has
-no configuration after its reset until its first transfer arrives, and ``disp_ready``
-stays low until then.
+stable while the request is high and are captured on the core side under the synchronized
+request. A ``CLEAR`` write sets a pending bit, and the next transfer to be loaded carries
+the clear and empties the bit. Several writes before that load give one clear, and a write
+at the load edge waits for the following transfer. The bit is 0 after a ``clk_cfg`` reset,
+so a reset of either domain can't create a clear.
+
+The core captures a transfer at one edge and applies it at the next, the apply edge. At
+that edge ``PRED_EN`` and ``DECAY`` take their new values and a carried clear empties the
+table, so a load accepted there sees all three. The predictor registers its decay step one
+edge ahead, against the interval that the apply edge loads, so the new ``DECAY`` decides
+from the edge after the apply edge. The core has no configuration after its reset until
+its first transfer is applied, and ``disp_ready`` stays low until then.
 
 Flush
 =====

@@ -95,12 +95,12 @@ module miq
   logic                              xfer_req;
   logic                              xfer_pred_en;
   logic [DECAY_BITS-1:0]             xfer_decay;
-  logic                              xfer_clear_toggle;
-  logic                              xfer_restart;
+  logic                              xfer_clear;
   logic                              xfer_ack;
   logic                              configured;
   logic                              pred_en;
   logic [DECAY_BITS-1:0]             decay_interval;
+  logic [DECAY_BITS-1:0]             decay_interval_next;
   logic                              table_clear;
 
   // reset synchronizers
@@ -152,33 +152,34 @@ module miq
   );
 
   miq_predictor u_predictor (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .configured     (configured),
-    .pred_en        (pred_en),
-    .decay_interval (decay_interval),
-    .clear          (table_clear),
-    .read_pc        (read_pc),
-    .read_hit       (read_hit),
-    .read_distance  (read_distance),
-    .train_valid    (ev_viol_valid),
-    .train_pc       (ev_viol_pc),
-    .train_distance (ev_viol_distance)
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .configured          (configured),
+    .pred_en             (pred_en),
+    .decay_interval      (decay_interval),
+    .decay_interval_next (decay_interval_next),
+    .clear               (table_clear),
+    .read_pc             (read_pc),
+    .read_hit            (read_hit),
+    .read_distance       (read_distance),
+    .train_valid         (ev_viol_valid),
+    .train_pc            (ev_viol_pc),
+    .train_distance      (ev_viol_distance)
   );
 
   miq_cfg_core u_cfg_core (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .xfer_req          (xfer_req),
-    .xfer_pred_en      (xfer_pred_en),
-    .xfer_decay        (xfer_decay),
-    .xfer_clear_toggle (xfer_clear_toggle),
-    .xfer_restart      (xfer_restart),
-    .xfer_ack          (xfer_ack),
-    .configured        (configured),
-    .pred_en           (pred_en),
-    .decay_interval    (decay_interval),
-    .clear             (table_clear)
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .xfer_req            (xfer_req),
+    .xfer_pred_en        (xfer_pred_en),
+    .xfer_decay          (xfer_decay),
+    .xfer_clear          (xfer_clear),
+    .xfer_ack            (xfer_ack),
+    .configured          (configured),
+    .pred_en             (pred_en),
+    .decay_interval      (decay_interval),
+    .decay_interval_next (decay_interval_next),
+    .clear               (table_clear)
   );
 
   // register port
@@ -194,8 +195,7 @@ module miq
     .xfer_req          (xfer_req),
     .xfer_pred_en      (xfer_pred_en),
     .xfer_decay        (xfer_decay),
-    .xfer_clear_toggle (xfer_clear_toggle),
-    .xfer_restart      (xfer_restart),
+    .xfer_clear        (xfer_clear),
     .xfer_ack          (xfer_ack)
   );
 

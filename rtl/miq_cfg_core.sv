@@ -1,6 +1,8 @@
-// Core side of the configuration transfer. It takes the values held by the
+// Core side of the configuration transfer. It captures the values held by the
 // clk_cfg side when the synchronized request rises, and answers with an
-// acknowledge that follows the request.
+// acknowledge that follows the request. The captured values act together one
+// edge later, so a table clear, a new PRED_EN and a new decay interval all take
+// effect at the same edge.
 module miq_cfg_core
   import miq_pkg::*;
 (
@@ -11,20 +13,23 @@ module miq_cfg_core
   input  logic                  xfer_req,
   input  logic                  xfer_pred_en,
   input  logic [DECAY_BITS-1:0] xfer_decay,
-  input  logic                  xfer_clear_toggle,
-  input  logic                  xfer_restart,
+  input  logic                  xfer_clear,
   output logic                  xfer_ack,
 
   // configuration
   output logic                  configured,
   output logic                  pred_en,
   output logic [DECAY_BITS-1:0] decay_interval,
+  output logic [DECAY_BITS-1:0] decay_interval_next,
   output logic                  clear
 );
 
-  logic req_seen;
-  logic take;
-  logic toggle_seen;
+  logic                  req_seen;
+  logic                  take;
+  logic                  apply;
+  logic                  taken_pred_en;
+  logic [DECAY_BITS-1:0] taken_decay;
+  logic                  taken_clear;
 
   miq_sync2 u_req_sync (
     .clk (clk),
@@ -40,23 +45,35 @@ module miq_cfg_core
   end
 
   // The transfer fields have been stable since before the request rose, so they
-  // are sampled here directly.
+  // are captured here directly.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taken_pred_en <= xfer_pred_en;
+      taken_decay <= xfer_decay;
+      taken_clear <= xfer_clear;
+    end
+  end
+
+  // apply edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      apply <= 1'b0;
       configured <= 1'b0;
       pred_en <= 1'b0;
       decay_interval <= '0;
-      toggle_seen <= 1'b0;
-      clear <= 1'b0;
     end else begin
-      clear <= take & configured & ~xfer_restart & (xfer_clear_toggle ^ toggle_seen);
-      if (take) begin
+      apply <= take;
+      if (apply) begin
         configured <= 1'b1;
-        pred_en <= xfer_pred_en;
-        decay_interval <= xfer_decay;
-        toggle_seen <= xfer_clear_toggle;
+        pred_en <= taken_pred_en;
+        decay_interval <= taken_decay;
       end
     end
   end
+
+  // The predictor wipes its counters at the apply edge and precomputes its decay
+  // step for the edge after it, so it needs the interval that this edge loads.
+  assign clear = apply & taken_clear;
+  assign decay_interval_next = apply ? taken_decay : decay_interval;
 
 endmodule

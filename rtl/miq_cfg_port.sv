@@ -1,8 +1,8 @@
 // Register port on clk_cfg. Accesses complete by request and acknowledge at the
 // pins, and the register values are streamed to the core without pause by a
 // four-phase loop, so a core that was reset alone picks them up again. A table
-// clear travels as a toggle, and the first transfer after a cfg reset is marked
-// so that the core takes its toggle without clearing.
+// clear waits as a pending bit until a transfer is loaded, and that transfer
+// alone carries it, so every clear written reaches the core once.
 module miq_cfg_port
   import miq_pkg::*;
 (
@@ -23,8 +23,7 @@ module miq_cfg_port
   output logic                     xfer_req,
   output logic                     xfer_pred_en,
   output logic [DECAY_BITS-1:0]    xfer_decay,
-  output logic                     xfer_clear_toggle,
-  output logic                     xfer_restart,
+  output logic                     xfer_clear,
   input  logic                     xfer_ack
 );
 
@@ -42,9 +41,9 @@ module miq_cfg_port
   logic [CFG_DATA_BITS-1:0] read_value;
   logic                     pred_en;
   logic [DECAY_BITS-1:0]    decay;
-  logic                     clear_toggle;
+  logic                     clear_pending;
   logic                     ack_seen;
-  logic                     restart;
+  logic                     load;
   logic                     dirty;
   logic                     sent;
   logic                     synced;
@@ -60,11 +59,9 @@ module miq_cfg_port
     if (!rst_n) begin
       pred_en <= 1'b1;
       decay <= DECAY_DEFAULT;
-      clear_toggle <= 1'b0;
     end else begin
       if (write_ctrl) begin
         pred_en <= cfg_wdata[0];
-        clear_toggle <= clear_toggle ^ cfg_wdata[1];
       end
       if (write_decay) begin
         decay <= cfg_wdata[DECAY_BITS-1:0];
@@ -103,20 +100,20 @@ module miq_cfg_port
 
   // Four-phase loop. The values are loaded when the request rises and held until
   // the core's acknowledge has come and gone.
+  assign load = ~xfer_req & ~ack_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfer_req <= 1'b0;
-      restart <= 1'b1;
       dirty <= 1'b1;
       sent <= 1'b0;
-    end else if (!xfer_req && !ack_seen) begin
+    end else if (load) begin
       xfer_req <= 1'b1;
       sent <= dirty;
       dirty <= written;
     end else begin
       if (xfer_req && ack_seen) begin
         xfer_req <= 1'b0;
-        restart <= 1'b0;
         sent <= 1'b0;
       end
       if (written) begin
@@ -125,12 +122,22 @@ module miq_cfg_port
     end
   end
 
+  // A clear written at the load edge misses this transfer and waits for the next.
   always_ff @(posedge clk) begin
-    if (!xfer_req && !ack_seen) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else if (load) begin
+      clear_pending <= write_ctrl & cfg_wdata[1];
+    end else if (write_ctrl && cfg_wdata[1]) begin
+      clear_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       xfer_pred_en <= pred_en;
       xfer_decay <= decay;
-      xfer_clear_toggle <= clear_toggle;
-      xfer_restart <= restart;
+      xfer_clear <= clear_pending;
     end
   end
 

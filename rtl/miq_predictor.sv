@@ -13,6 +13,7 @@ module miq_predictor
   input  logic                       configured,
   input  logic                       pred_en,
   input  logic [DECAY_BITS-1:0]      decay_interval,
+  input  logic [DECAY_BITS-1:0]      decay_interval_next,
   input  logic                       clear,
 
   // dispatch reads
@@ -36,6 +37,7 @@ module miq_predictor
   logic [DECAY_BITS-1:0]      decay_count;
   logic [DECAY_BITS-1:0]      decay_count_next;
   logic                       decay_step;
+  logic                       decay_step_next;
   logic [PRED_INDEX_BITS-1:0] train_index;
 
   // Read ports as a one-hot AND-OR: the index is predecoded in two halves, so
@@ -69,20 +71,23 @@ module miq_predictor
 
   // Decay interval. The step is registered a cycle ahead of the wrap, so the
   // counters fall at the wrap edge without the interval compare in their path.
+  // It is computed against the interval that holds after this edge, because a
+  // new interval decides from the edge after the one that loads it.
   assign wipe = ~rst_n | ~configured | clear;
-  assign decay_count_next = decay_count + 1'b1;
+
+  always_comb begin
+    if (wipe || decay_interval == '0 || decay_step) begin
+      decay_count_next = '0;
+    end else begin
+      decay_count_next = decay_count + 1'b1;
+    end
+    decay_step_next = (decay_interval_next != '0) &&
+                      ({1'b0, decay_count_next} + 1'b1 >= {1'b0, decay_interval_next});
+  end
 
   always_ff @(posedge clk) begin
-    if (wipe || decay_interval == '0) begin
-      decay_count <= '0;
-      decay_step <= 1'b0;
-    end else if (decay_step) begin
-      decay_count <= '0;
-      decay_step <= (decay_interval == DECAY_BITS'(1));
-    end else begin
-      decay_count <= decay_count_next;
-      decay_step <= ({1'b0, decay_count_next} + 1'b1 >= {1'b0, decay_interval});
-    end
+    decay_count <= decay_count_next;
+    decay_step <= decay_step_next;
   end
 
   // table update

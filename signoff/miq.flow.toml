@@ -38,7 +38,7 @@ reason = "acknowledge of the configuration transfer, clk_core to clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.xfer_pred_en", "u_cfg_port.xfer_decay", "u_cfg_port.xfer_clear_toggle", "u_cfg_port.xfer_restart"]
+from = ["u_cfg_port.xfer_pred_en", "u_cfg_port.xfer_decay", "u_cfg_port.xfer_clear"]
 modes = ["func"]
 reason = "held stable from before the request rises until the acknowledge falls; the core samples them on its synchronized request"
 
