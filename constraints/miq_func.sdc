@@ -91,11 +91,11 @@ for {set chain 0} {$chain < $chains - 1} {incr chain} {
 set cfg_scan_in [get_ports "scan_in\[[expr {$chains - 1}]\]"]
 set cfg_scan_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
 # In the flow scan_en and scan_mode stay free for hold repair, and their setup is timed at this
-# mode's period, which they never switch at: the shift SDC times them at 10 ns. Their enable trees
-# reach some 24,000 flops, and at 20% of the period the flow's repair spent itself on their SE
-# pins (top-r9: the worst of 294 setup misses at global route, and all five left after repair,
-# were SE pins and the tiles' scan_en). The flow therefore gives them no
-# external delay; sign-off holds both at 0 here and times them in shift.
+# mode's period, which they never switch at. Their enable trees reach some 24,000 flops, and at
+# 20% of the period the flow's repair spent itself on their SE pins (top-r9: the worst of 294
+# setup misses at global route, and all five left after repair, were SE pins and the tiles'
+# scan_en). The flow therefore gives them no external delay. Sign-off holds both at 0 here, and
+# the shift SDC times scan_en at 10 ns with the tester's budget.
 set scan_controls [get_ports {scan_en scan_mode}]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$core -max [expr {0.2 * $core_period}] $scan_controls
@@ -104,6 +104,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set_input_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports [concat $core_scan_in scan_en scan_mode]]
+# The register port's chain flops are on clk_cfg, so the flow also repairs hold from that clock.
+# Setup from it is left to the shift SDC, where it has a whole period.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$cfg -min 0 -add_delay $scan_controls
+}
 set_output_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg -max [expr {0.2 * $cfg_period}] $cfg_scan_in

@@ -19,8 +19,9 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -t
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# Shifting: every flop takes its scan input, and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test mode bypasses the reset synchronizers. scan_en is left free, so that its trees to the SE
+# pins and the clock gates' test enables are timed from the tester (below).
+set_case_analysis 1 [get_ports scan_mode]
 # Both resets stay released while the chains shift.
 set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 
@@ -69,6 +70,13 @@ set_input_delay {*}$cfg -max $tester $cfg_scan_in
 set_input_delay {*}$cfg -min 0 $cfg_scan_in
 set_output_delay {*}$cfg -max $tester $cfg_scan_out
 set_output_delay {*}$cfg -min 0 $cfg_scan_out
+
+# scan_en switches between the last shift edge and the capture edge, and it reaches flops of
+# both clocks, so it is timed from each.
+set_input_delay {*}$core -max $tester [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg -max $tester -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 
 # functional ports, held still by the tester
 set core_inputs [get_ports {disp_valid* disp_payload* disp_base_* disp_port* disp_pc* wake_* sta_* viol_* flush_*}]

@@ -26,12 +26,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test mode
+# scan_en is low in functional operation. In shift it is left free, so its tree to the SE pins
+# and the clock gates' test enables is timed against the tester's budget below.
 if {$mode eq "func"} {
-    # scan_en is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
