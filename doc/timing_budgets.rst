@@ -114,10 +114,13 @@ delivers by 20% (222 ps), as for the requests.
 Scan
 ----
 
-In the shift mode the clock runs at 10 ns and ``scan_en`` is held high. ``scan_in`` and ``scan_out``
-get 40% of the period each way, which leaves the top ample time for its own scan routing. In the
-functional mode ``scan_en`` is held low. The flow itself leaves ``scan_en`` free at the functional
-period, with the same 40%, so that the shift paths through the chains get hold repair.
+In the shift mode the clock runs at 10 ns. ``scan_in``, ``scan_out`` and ``scan_en`` get 40% of
+the period each way, with a 0 ps minimum, which leaves the top ample time for its own scan routing.
+``scan_en`` is timed there because the tester switches it between the last shift edge and the
+capture edge, and at the top it is timed from both clocks, since the register port's chain runs
+on ``clk_cfg``. ``scan_mode`` is held high in shift and low in the functional mode, where
+``scan_en`` is held low too. The flow itself leaves ``scan_en`` free at the functional period, so
+that the shift paths through the chains and the scan enable trees get hold repair.
 
 Measured in the flat run
 ------------------------
