@@ -65,7 +65,10 @@
       "+test=full",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=cfg_clear",
+      "+test=cfg_transfer",
+      "+test=cfg_transfer_decay"
     ]
   },
   "spec": "doc/interface.rst",

@@ -145,6 +145,7 @@ package miq_model_pkg;
     bit                      pending_clear;
     longint                  cfg_open_edge;
     longint                  first_run_edge;
+    bit                      unknown_predictions_allowed;
     longint                  held_viol_edge [$];
     bit [PC_BITS-1:0]        held_viol_pc [$];
     bit [DIST_BITS-1:0]      held_viol_distance [$];
@@ -178,6 +179,7 @@ package miq_model_pkg;
       edges_set = 0;
       stall_edges = 0;
       sticky_uses = 0;
+      unknown_predictions_allowed = 0;
       core_reset();
       cfg_reset();
     endfunction
@@ -674,8 +676,11 @@ package miq_model_pkg;
                     fresh.slot[s].dep[target] = 1'b1;
                     edges_set++;
                   end
+                  // A test that judges these loads at the issue pins itself lets them in
+                  // without an edge, because the pins don't fix the edge of a transfer.
                   2: begin
-                    error = $sformatf("bench: load %0d predicted or not depending on an unknown decay phase or PRED_EN", serial_of(payload));
+                    if (!unknown_predictions_allowed)
+                      error = $sformatf("bench: load %0d predicted or not depending on an unknown decay phase or PRED_EN", serial_of(payload));
                   end
                   default: ;
                 endcase

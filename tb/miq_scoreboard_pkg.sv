@@ -25,6 +25,7 @@ package miq_scoreboard_pkg;
     longint   window_issues;
     longint   window_cycles;
     bit       window_open;
+    bit       issue_checks_off;
     int       latency_checked;
     int       latency_worst;
     int       closed_checks;
@@ -36,6 +37,7 @@ package miq_scoreboard_pkg;
       window_issues = 0;
       window_cycles = 0;
       window_open = 0;
+      issue_checks_off = 0;
       latency_checked = 0;
       latency_worst = 0;
       closed_checks = 0;
@@ -97,8 +99,9 @@ package miq_scoreboard_pkg;
         payload = seen.iss_payload[p*PAYLOAD_BITS +: PAYLOAD_BITS];
         entry_expected = expected.iss_entry[p*ENTRY_BITS +: ENTRY_BITS];
         payload_expected = expected.iss_payload[p*PAYLOAD_BITS +: PAYLOAD_BITS];
-        if (seen.iss_valid[p] !== expected.iss_valid[p] || (expected.iss_defined[p]
-            && (entry !== entry_expected || payload !== payload_expected)))
+        // while a test judges the issue pins itself, only their protocol is checked here
+        if (!issue_checks_off && (seen.iss_valid[p] !== expected.iss_valid[p] || (expected.iss_defined[p]
+            && (entry !== entry_expected || payload !== payload_expected))))
           fail($sformatf("port %0d issues valid %0d entry %0d op %0d (rob %0d), expected valid %0d entry %0d op %0d (rob %0d)",
                          p, seen.iss_valid[p], entry, payload[47:16], payload[9:0],
                          expected.iss_valid[p], entry_expected, payload_expected[47:16], payload_expected[9:0]));
@@ -114,9 +117,10 @@ package miq_scoreboard_pkg;
           else begin
             if (seen_issued.exists(serial)) fail($sformatf("op %0d issues a second time", serial));
             if (model.ops[serial].port != p) fail($sformatf("op %0d of port %0d issues on port %0d", serial, model.ops[serial].port, p));
-            if (model.ops[serial].entry != int'(entry)) fail($sformatf("op %0d held entry %0d but issues as %0d", serial, model.ops[serial].entry, entry));
+            if (!issue_checks_off && model.ops[serial].entry != int'(entry))
+              fail($sformatf("op %0d held entry %0d but issues as %0d", serial, model.ops[serial].entry, entry));
             seen_issued[serial] = at_edge + 1;
-            latency(p, serial, at_edge + 1);
+            if (!issue_checks_off) latency(p, serial, at_edge + 1);
           end
           for (int f = 0; f < FLUSH_WINDOW; f++) begin
             if (flush_edge[f] >= at_edge - 3 && flush_edge[f] < at_edge && younger(payload[9:0], flush_id[f]))

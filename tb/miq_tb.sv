@@ -320,6 +320,29 @@ module miq_tb;
     cfg_access(1'b0, addr, '0, rdata);
   endtask
 
+  // Two writes with cfg_req held high after the first acknowledge, so the block takes the second
+  // two clk_cfg edges after the first. Gives the clk_core edge count at each completion.
+  task automatic cfg_write_pair(bit [CFG_ADDR_BITS-1:0] first_addr, bit [CFG_DATA_BITS-1:0] first_data,
+                                bit [CFG_ADDR_BITS-1:0] second_addr, bit [CFG_DATA_BITS-1:0] second_data,
+                                output longint first_done, output longint second_done);
+    cfg_in_t request;
+    request.req = 1'b1;
+    request.write = 1'b1;
+    request.addr = first_addr;
+    request.wdata = first_data;
+    wait (!cfg_busy && cfg_queue.size() == 0);
+    cfg_done = 1'b0;
+    cfg_queue.push_back(request);
+    request.addr = second_addr;
+    request.wdata = second_data;
+    cfg_queue.push_back(request);
+    @(cfg_tick);
+    wait (cfg_queue.size() == 0);
+    first_done = model.edge_count;
+    wait (cfg_done);
+    second_done = model.edge_count;
+  endtask
+
   // reads STATUS until SYNCED, after which the model takes the new values
   task automatic cfg_sync();
     bit [CFG_DATA_BITS-1:0] status;

@@ -10,6 +10,9 @@ task automatic run_test();
     "reset_core": test_reset_core();
     "reset_cfg": test_reset_cfg();
     "cfg": test_cfg();
+    "cfg_clear": test_cfg_clear();
+    "cfg_transfer": test_cfg_transfer();
+    "cfg_transfer_decay": test_cfg_transfer_decay();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -569,6 +572,351 @@ task automatic test_cfg();
 
   sweep_predictor();
   drain(1000);
+endtask
+
+// ----------------------------------------------------------------------
+// cfg_clear, cfg_transfer and cfg_transfer_decay: what a transfer to the core brings, at whatever
+// edge it lands
+
+// Loads whose prediction hangs on the transfer edge go in without an edge in the model, and the
+// test judges their issue at the pins itself.
+task automatic own_issue_checks(bit on);
+  model.unknown_predictions_allowed = on;
+  board.issue_checks_off = on;
+endtask
+
+// a store that issues and stays unresolved, for loads to wait on
+task automatic unresolved_store(output op_t store);
+  group_t group;
+  stim.auto_resolve = 1'b0;
+  empty_group(group);
+  group.op[0] = store_op(ready_tag());
+  store = group.op[0];
+  push(group);
+  wait_issued(store.serial, 20);
+endtask
+
+task automatic resolve_store(op_t store, output longint at);
+  at = next_edge();
+  stim.schedule_resolve(int'(store.sq[5:0]), at);
+  stim.auto_resolve = 1'b1;
+endtask
+
+// Whether each load waited for its store. A load free of edges is sampled by its pipe five cycles
+// after its acceptance, and a waiting one only after the resolution sampled at resolved.
+task automatic loads_waited(int unsigned serials [$], longint resolved, output bit waited [$]);
+  waited.delete();
+  foreach (serials[i]) begin
+    longint accepted;
+    longint sampled;
+    wait_issued(serials[i], 40 + serials.size());
+    accepted = model.ops[serials[i]].accept_edge;
+    sampled = board.seen_issued[serials[i]];
+    if (sampled == accepted + 5) waited.push_back(1'b0);
+    else if (sampled >= resolved + 4) waited.push_back(1'b1);
+    else fail($sformatf("load %0d accepted at edge %0d was sampled by its pipe at edge %0d, neither five cycles later nor after its store resolved at edge %0d",
+                        serials[i], accepted, sampled, resolved));
+  end
+endtask
+
+// One load of pc on port 0 at every edge, from two edges before the write (or the pair of writes)
+// until 60 edges after STATUS.SYNCED reads 1. Gives the clk_core edges at which the writes completed
+// and at which SYNCED was read as 1.
+task automatic loads_across_write(bit [PC_BITS-1:0] pc, bit pair,
+                                  bit [CFG_ADDR_BITS-1:0] first_addr, bit [CFG_DATA_BITS-1:0] first_data,
+                                  bit [CFG_ADDR_BITS-1:0] second_addr, bit [CFG_DATA_BITS-1:0] second_data,
+                                  output int unsigned serials [$], output longint first_done,
+                                  output longint second_done, output longint synced);
+  int unsigned made [$];
+  longint done [2];
+  longint seen;
+  bit running;
+  running = 1'b1;
+  fork
+    while (running) begin
+      group_t group;
+      empty_group(group);
+      group.op[0] = load_op(0, ready_tag(), pc);
+      made.push_back(group.op[0].serial);
+      push(group);
+      @(core_tick);
+    end
+    begin
+      cycles(2);
+      if (pair) cfg_write_pair(first_addr, first_data, second_addr, second_data, done[0], done[1]);
+      else begin
+        cfg_write(first_addr, first_data);
+        done[0] = model.edge_count;
+        done[1] = done[0];
+      end
+      cfg_sync();
+      seen = model.edge_count;
+      cycles(60);
+      running = 1'b0;
+    end
+  join
+  while (stim.waiting.size() > 0 || stim.holding) @(core_tick);
+  serials = made;
+  first_done = done[0];
+  second_done = done[1];
+  synced = seen;
+endtask
+
+// Counter of one entry by the decay rule, after each edge from origin to last, where the count and
+// the counter are both 0 at origin. DECAY is old_decay until the core takes new_decay at
+// decay_take, and the entry trains at the edge after each violation. Gives whether the counter is
+// 2 or more, indexed by edge minus origin.
+function automatic void counter_track(longint origin, int old_decay, int new_decay, longint decay_take,
+                                      longint violations [$], longint last, output bit high []);
+  int counter;
+  int count;
+  high = new[last - origin + 1];
+  counter = 0;
+  count = 0;
+  high[0] = 1'b0;
+  for (longint k = origin + 1; k <= last; k++) begin
+    int interval;
+    bit tick;
+    bit trained;
+    interval = k > decay_take ? new_decay : old_decay;
+    tick = interval != 0 && count + 1 >= interval;
+    count = (tick || interval == 0) ? 0 : count + 1;
+    trained = 1'b0;
+    foreach (violations[v]) if (violations[v] + 1 == k) trained = 1'b1;
+    if (trained) counter = counter == 3 ? 3 : counter + 1;
+    else if (tick && counter > 0) counter--;
+    high[k - origin] = counter >= 2;
+  end
+endfunction
+
+// Whether some pair of take edges gives exactly the loads that waited: DECAY = new_decay at decay_take
+// and PRED_EN = 1 at enable_take, each after its write completed and before SYNCED read 1. The
+// DECAY write went first, so it can't land after PRED_EN.
+function automatic bit transfer_explains(longint origin, int old_decay, int new_decay, longint violations [$],
+                                         longint accepted [$], bit waited [$], longint decay_done,
+                                         longint enable_done, longint synced,
+                                         output longint decay_take, output longint enable_take);
+  longint last;
+  last = accepted[accepted.size() - 1];
+  for (longint d = decay_done - 1; d <= synced; d++) begin
+    bit high [];
+    counter_track(origin, old_decay, new_decay, d, violations, last, high);
+    for (longint e = d > enable_done - 1 ? d : enable_done - 1; e <= synced; e++) begin
+      bit fits;
+      fits = 1'b1;
+      foreach (accepted[i]) begin
+        if (waited[i] != (accepted[i] >= e && high[accepted[i] - origin])) begin
+          fits = 1'b0;
+          break;
+        end
+      end
+      if (fits) begin
+        decay_take = d;
+        enable_take = e;
+        return 1'b1;
+      end
+    end
+  end
+  return 1'b0;
+endfunction
+
+// One round of DECAY = new_decay written right ahead of CTRL = 1 (PRED_EN = 1, no clear) while loads
+// of a trained entry of pc are dispatched at every edge. The loads that waited must be the ones that
+// the decay rule gives for some take edges. Gives how many waited.
+task automatic decay_round(bit [PC_BITS-1:0] pc, longint origin, int old_decay, int new_decay,
+                           longint violations [$], op_t store, string label, output int count);
+  int unsigned serials [$];
+  longint accepted [$];
+  bit waited [$];
+  longint decay_done;
+  longint enable_done;
+  longint synced;
+  longint resolved;
+  longint decay_take;
+  longint enable_take;
+  longint first;
+  longint last;
+  string writes;
+
+  own_issue_checks(1'b1);
+  loads_across_write(pc, 1'b1, 4'h1, new_decay, 4'h0, 32'h1, serials, decay_done, enable_done, synced);
+  cycles(10);
+  resolve_store(store, resolved);
+  loads_waited(serials, resolved, waited);
+
+  foreach (serials[i]) accepted.push_back(model.ops[serials[i]].accept_edge);
+  first = -1;
+  last = -1;
+  count = 0;
+  foreach (waited[i]) begin
+    if (waited[i]) begin
+      if (first < 0) first = accepted[i];
+      last = accepted[i];
+      count++;
+    end
+  end
+  writes = $sformatf("writes done at edges %0d and %0d, SYNCED read 1 at edge %0d", decay_done, enable_done, synced);
+  if (transfer_explains(origin, old_decay, new_decay, violations, accepted, waited, decay_done, enable_done, synced,
+                        decay_take, enable_take)) begin
+    if (count > 0) $display("cfg_transfer_decay: %s, %s, %0d loads waited, from edge %0d to %0d (DECAY taken at %0d, PRED_EN at %0d)",
+                            label, writes, count, first, last, decay_take, enable_take);
+    else $display("cfg_transfer_decay: %s, %s, no load waited", label, writes);
+  end
+  else if (count == 0) begin
+    fail($sformatf("no load of pc %0h waited, although at every edge at which the core can take DECAY = %0d and PRED_EN = 1 the counter is 2 or more (%s, %s)",
+                   pc, new_decay, writes, label));
+  end
+  else begin
+    bit high [];
+    longint fallen;
+    // both taken at the first load that waited, and the edge from which the counter is then below 2
+    counter_track(origin, old_decay, new_decay, first, violations, accepted[accepted.size() - 1], high);
+    fallen = first;
+    while (fallen - origin < high.size() - 1 && high[fallen - origin]) fallen++;
+    fail($sformatf("loads of pc %0h accepted at edges %0d to %0d waited (%0d), which no edge for DECAY = %0d and PRED_EN = 1 explains (%s, %s). Taken together at edge %0d, the counter is below 2 from edge %0d, so a load that saw PRED_EN = 1 was predicted on a counter that had already fallen",
+                   pc, first, last, count, new_decay, writes, label, first, fallen));
+  end
+  drain(300);
+  own_issue_checks(1'b0);
+endtask
+
+// Two CLEAR writes back to back, started at every phase of the transfer loop. However the
+// transfers fall, the table is clear once SYNCED reads 1.
+task automatic test_cfg_clear();
+  bit [PC_BITS-1:0] pc;
+  pc = 11'h155;
+  for (int round = 0; round < 14; round++) begin
+    group_t group;
+    op_t store;
+    op_t load;
+    int unsigned serials [$];
+    longint first_done;
+    longint second_done;
+    longint resolved;
+    bit waited [$];
+
+    // a completed transfer to start from, then the counter at 3
+    cfg_write(4'h1, 32'h0);
+    cfg_sync();
+    train_pc(pc, 6'd0, 3);
+
+    // two clears, after round idle clk_cfg cycles
+    repeat (round) @(cfg_tick);
+    cfg_write_pair(4'h0, 32'h3, 4'h0, 32'h3, first_done, second_done);
+    cfg_sync();
+
+    // probe
+    unresolved_store(store);
+    own_issue_checks(1'b1);
+    empty_group(group);
+    group.op[0] = load_op(0, ready_tag(), pc);
+    load = group.op[0];
+    push(group);
+    wait_accepted(load.serial, 20);
+    cycles(10);
+    resolve_store(store, resolved);
+    serials.push_back(load.serial);
+    loads_waited(serials, resolved, waited);
+    if (waited[0])
+      fail($sformatf("load of pc %0h waited for its store after two CLEAR writes and STATUS.SYNCED = 1, so the table was not cleared (round %0d, %0d idle clk_cfg cycles)",
+                     pc, round, round));
+    drain(300);
+    own_issue_checks(1'b0);
+  end
+endtask
+
+// PRED_EN and CLEAR of one transfer take effect at one clk_core edge. Loads of an entry trained
+// while PRED_EN was 0 are dispatched at every edge while CTRL = 3 lands, and none may wait.
+task automatic test_cfg_transfer();
+  bit [PC_BITS-1:0] pc;
+  pc = 11'h35a;
+  cfg_write(4'h1, 32'h0);
+  for (int round = 0; round < 14; round++) begin
+    op_t store;
+    int unsigned serials [$];
+    bit waited [$];
+    longint done;
+    longint ignored;
+    longint synced;
+    longint resolved;
+    cfg_write(4'h0, 32'h0);
+    cfg_sync();
+    train_pc(pc, 6'd0, 3);
+    unresolved_store(store);
+    repeat (round) @(cfg_tick);
+    own_issue_checks(1'b1);
+    loads_across_write(pc, 1'b0, 4'h0, 32'h3, 4'h0, 32'h3, serials, done, ignored, synced);
+    cycles(10);
+    resolve_store(store, resolved);
+    loads_waited(serials, resolved, waited);
+    foreach (waited[i]) begin
+      if (waited[i])
+        fail($sformatf("load of pc %0h accepted at edge %0d waited for its store: it saw PRED_EN = 1 from CTRL = 3 without the table clear of the same transfer (write done at edge %0d, SYNCED read 1 at edge %0d, round %0d)",
+                       pc, model.ops[serials[i]].accept_edge, done, synced, round));
+    end
+    drain(300);
+    own_issue_checks(1'b0);
+  end
+endtask
+
+// PRED_EN and DECAY of one transfer take effect at one clk_core edge, so a new DECAY that the count
+// has passed decays the table at the edge after the first load that sees PRED_EN = 1.
+task automatic test_cfg_transfer_decay();
+  bit [PC_BITS-1:0] pc;
+  int rounds;
+  int waits;
+  pc = 11'h35a;
+
+  // From DECAY = 0 the count stands at 0, so DECAY = 1 must decay at the edge after its transfer.
+  // The rounds start at every phase of the transfer loop.
+  rounds = 0;
+  waits = 0;
+  for (int round = 0; round < 14; round++) begin
+    op_t store;
+    longint violations [$];
+    longint origin;
+    int count;
+    cfg_write(4'h1, 32'h0);
+    cfg_write(4'h0, 32'h0);
+    cfg_sync();
+    origin = model.edge_count;
+    for (int i = 0; i < 3; i++) violations.push_back(next_edge() + i);
+    train_pc(pc, 6'd0, 3);
+    unresolved_store(store);
+    repeat (round) @(cfg_tick);
+    decay_round(pc, origin, 0, 1, violations, store, $sformatf("DECAY 0 to 1, round %0d", round), count);
+    rounds++;
+    if (count > 0) waits++;
+  end
+
+  // From DECAY = 50 after a core reset the count is known from E_c, so DECAY = 7 written 14 to 35
+  // edges after E_c decays the table where the decay rule says, a tick of DECAY = 50 included.
+  // When the two writes travel in separate transfers, DECAY = 7 empties the counter before PRED_EN
+  // rises and no load waits, which is the usual outcome while the loop runs a transfer every two
+  // clk_cfg cycles.
+  for (int offset = 14; offset <= 35; offset++) begin
+    op_t store;
+    longint violations [$];
+    longint loaded;
+    int count;
+    cfg_write(4'h1, 32'd50);
+    cfg_write(4'h0, 32'h0);
+    cfg_sync();
+    core_reset_pulse(6);
+    stim.restart();
+    wait_loaded(400);
+    loaded = model.edge_count - 1;
+    for (int i = 0; i < 3; i++) begin
+      violations.push_back(next_edge() + i);
+      stim.schedule_viol(pc, 6'd0, next_edge() + i);
+    end
+    unresolved_store(store);
+    while (model.edge_count < loaded + offset - 2) @(core_tick);
+    decay_round(pc, loaded, 50, 7, violations, store, $sformatf("DECAY 50 to 7 written %0d edges after E_c = %0d", offset, loaded), count);
+    rounds++;
+    if (count > 0) waits++;
+  end
+  $display("cfg_transfer_decay: loads waited in %0d of %0d rounds", waits, rounds);
 endtask
 
 // ----------------------------------------------------------------------
