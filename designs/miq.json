@@ -67,8 +67,7 @@
       "+test=reset_cfg",
       "+test=cfg",
       "+test=cfg_clear",
-      "+test=cfg_transfer",
-      "+test=cfg_transfer_decay"
+      "+test=cfg_transfer"
     ]
   },
   "spec": "doc/interface.rst",

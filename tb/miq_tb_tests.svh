@@ -11,8 +11,10 @@ task automatic run_test();
     "reset_cfg": test_reset_cfg();
     "cfg": test_cfg();
     "cfg_clear": test_cfg_clear();
-    "cfg_transfer": test_cfg_transfer();
-    "cfg_transfer_decay": test_cfg_transfer_decay();
+    "cfg_transfer": begin
+      test_cfg_transfer();
+      test_cfg_transfer_decay();
+    end
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -575,8 +577,7 @@ task automatic test_cfg();
 endtask
 
 // ----------------------------------------------------------------------
-// cfg_clear, cfg_transfer and cfg_transfer_decay: what a transfer to the core brings, at whatever
-// edge it lands
+// cfg_clear and cfg_transfer: what a transfer to the core brings, at whatever edge it lands
 
 // Loads whose prediction hangs on the transfer edge go in without an edge in the model, and the
 // test judges their issue at the pins itself.
