@@ -93,6 +93,7 @@ module miq_tb;
   bit                     cfg_done;
   bit [CFG_DATA_BITS-1:0] cfg_result;
   cfg_in_t                cfg_queue [$];
+  longint                 cfg_synced_edge;
 
   // ------------------------------------------------------------------
   // failure
@@ -282,6 +283,7 @@ module miq_tb;
       cfg_seen_ack = 1'b1;
       cfg_result = seen.rdata;
       if (!cfg_pins.write && cfg_pins.addr == 4'h2 && seen.rdata[0]) begin
+        cfg_synced_edge = model.edge_count;
         model.synced_known = 1'b1;
         model.core_cfg_commit();
         if (model.error != "") fail(model.error);
@@ -525,6 +527,7 @@ module miq_tb;
     cfg_busy = 1'b0;
     cfg_seen_ack = 1'b0;
     cfg_done = 1'b0;
+    cfg_synced_edge = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model_only = $test$plusargs("model_only");

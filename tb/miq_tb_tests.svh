@@ -13,6 +13,7 @@ task automatic run_test();
     "cfg_clear": test_cfg_clear();
     "cfg_transfer": begin
       test_cfg_transfer();
+      test_cfg_decay_write();
       test_cfg_transfer_decay();
     end
     default: fail($sformatf("unknown test %s", test_name));
@@ -782,7 +783,7 @@ task automatic decay_round(bit [PC_BITS-1:0] pc, longint origin, int old_decay, 
 endtask
 
 // Two CLEAR writes back to back, started at every phase of the transfer loop. However the
-// transfers fall, the table is clear once SYNCED reads 1.
+// transfers fall, the table is clear once SYNCED reads 1. Then the accesses that must not clear.
 task automatic test_cfg_clear();
   bit [PC_BITS-1:0] pc;
   pc = 11'h155;
@@ -824,6 +825,67 @@ task automatic test_cfg_clear();
     drain(300);
     own_issue_checks(1'b0);
   end
+
+  only_ctrl_clears(pc);
+endtask
+
+// Only a CTRL write with bit 1 set clears. Every other access here, and the idle cycles between
+// them, carry cfg_wdata[1] = 1, and the entry trained to 3 must still predict afterwards.
+task automatic only_ctrl_clears(bit [PC_BITS-1:0] pc);
+  bit [CFG_DATA_BITS-1:0] data;
+  group_t group;
+  op_t store;
+  op_t load;
+  int unsigned serials [$];
+  longint resolved;
+  bit waited [$];
+  bit watching;
+  int stray_edges;
+
+  cfg_write(4'h1, 32'h0);
+  cfg_sync();
+  train_pc(pc, 6'd0, 3);
+
+  // accesses that ignore CLEAR
+  watching = 1'b1;
+  stray_edges = 0;
+  fork
+    while (watching) begin
+      @(posedge clk_cfg);
+      if (cfg_pins.wdata[1] && !(cfg_pins.req && cfg_pins.write && cfg_pins.addr == 4'h0)) stray_edges++;
+    end
+    begin
+      cfg_write(4'h5, 32'hffff_ffff);
+      cfg_write(4'h2, 32'hffff_ffff);
+      cfg_access(1'b0, 4'h0, 32'hffff_ffff, data);
+      if (data != 32'h1) fail($sformatf("CTRL reads %08h, expected 00000001", data));
+      // DECAY = 0xffff decays nothing before this run ends
+      cfg_write(4'h1, 32'hffff_ffff);
+      cfg_write(4'h0, 32'h1);
+      watching = 1'b0;
+    end
+  join
+  if (stray_edges < 4) fail($sformatf("bench: cfg_wdata[1] was 1 outside a CTRL write at only %0d clk_cfg edges", stray_edges));
+  cfg_sync();
+
+  // probe
+  unresolved_store(store);
+  own_issue_checks(1'b1);
+  empty_group(group);
+  group.op[0] = load_op(0, ready_tag(), pc);
+  load = group.op[0];
+  push(group);
+  wait_accepted(load.serial, 20);
+  if (!model.ops[load.serial].waits_store) fail($sformatf("bench: load of pc %0h not predicted", pc));
+  cycles(10);
+  resolve_store(store, resolved);
+  serials.push_back(load.serial);
+  loads_waited(serials, resolved, waited);
+  if (!waited[0])
+    fail($sformatf("load of pc %0h did not wait for its store after writes to 0x5, STATUS and DECAY and a read, all with cfg_wdata[1] = 1 (%0d clk_cfg edges), and CTRL = 1, so one of them cleared the table",
+                   pc, stray_edges));
+  drain(300);
+  own_issue_checks(1'b0);
 endtask
 
 // PRED_EN and CLEAR of one transfer take effect at one clk_core edge. Loads of an entry trained
@@ -854,6 +916,71 @@ task automatic test_cfg_transfer();
       if (waited[i])
         fail($sformatf("load of pc %0h accepted at edge %0d waited for its store: it saw PRED_EN = 1 from CTRL = 3 without the table clear of the same transfer (write done at edge %0d, SYNCED read 1 at edge %0d, round %0d)",
                        pc, model.ops[serials[i]].accept_edge, done, synced, round));
+    end
+    drain(300);
+    own_issue_checks(1'b0);
+  end
+endtask
+
+// A DECAY write on its own, taken at every clk_cfg edge count modulo 12, so it meets each phase of
+// a transfer loop whose length divides 12. DECAY goes from 0 to 1 under an entry trained to 3, and
+// the counter is below 2 two edges after the core takes the new interval. The core acknowledges a
+// transfer only after taking it, so a STATUS read that returns SYNCED = 1 bounds that edge by the
+// read's own clk_cfg edge. We dispatch loads from five edges after that one, before the read
+// completes, and none of them may wait.
+task automatic test_cfg_decay_write();
+  bit [PC_BITS-1:0] pc;
+  pc = 11'h2c6;
+  cfg_write(4'h0, 32'h1);
+  for (int round = 0; round < 12; round++) begin
+    op_t store;
+    int unsigned serials [$];
+    bit waited [$];
+    longint earlier;
+    longint synced;
+    longint resolved;
+
+    cfg_write(4'h1, 32'h0);
+    cfg_sync();
+    train_pc(pc, 6'd0, 3);
+    unresolved_store(store);
+
+    // The write's edge is set by the clk_cfg edge count, because the idle time left by the
+    // steps above follows the loop and would bring back the same few phases.
+    while (model.cfg_edge_count % 12 != round) @(cfg_tick);
+
+    // DECAY = 1, loads right behind SYNCED
+    own_issue_checks(1'b1);
+    cfg_write(4'h1, 32'h1);
+    earlier = cfg_synced_edge;
+    fork
+      cfg_sync();
+      begin
+        wait (cfg_synced_edge != earlier);
+        synced = cfg_synced_edge;
+        while (model.edge_count < synced + 3) @(core_tick);
+        for (int i = 0; i < 16; i++) begin
+          group_t group;
+          empty_group(group);
+          group.op[0] = load_op(0, ready_tag(), pc);
+          serials.push_back(group.op[0].serial);
+          push(group);
+          @(core_tick);
+        end
+      end
+    join
+    while (stim.waiting.size() > 0 || stim.holding) @(core_tick);
+    cycles(10);
+    resolve_store(store, resolved);
+    loads_waited(serials, resolved, waited);
+
+    foreach (waited[i]) begin
+      longint accepted;
+      accepted = model.ops[serials[i]].accept_edge;
+      if (model.ops[serials[i]].waits_store) fail($sformatf("bench: load of pc %0h accepted at edge %0d predicted by the model", pc, accepted));
+      if (waited[i])
+        fail($sformatf("load of pc %0h accepted at edge %0d waited for its store, although a STATUS read returned SYNCED = 1 at edge %0d after DECAY = 1 was written, so the core took the new interval after that read (round %0d)",
+                       pc, accepted, synced, round));
     end
     drain(300);
     own_issue_checks(1'b0);
