@@ -782,8 +782,9 @@ task automatic decay_round(bit [PC_BITS-1:0] pc, longint origin, int old_decay, 
   own_issue_checks(1'b0);
 endtask
 
-// Two CLEAR writes back to back, started at every phase of the transfer loop. However the
-// transfers fall, the table is clear once SYNCED reads 1. Then the accesses that must not clear.
+// Two CLEAR writes back to back, after 0 to 13 idle clk_cfg cycles, which start them at several
+// phases of the transfer loop but not at all six. However the transfers fall, the table is clear
+// once SYNCED reads 1. Then the accesses that must not clear.
 task automatic test_cfg_clear();
   bit [PC_BITS-1:0] pc;
   pc = 11'h155;
@@ -996,7 +997,7 @@ task automatic test_cfg_transfer_decay();
   pc = 11'h35a;
 
   // From DECAY = 0 the count stands at 0, so DECAY = 1 must decay at the edge after its transfer.
-  // The rounds start at every phase of the transfer loop.
+  // The rounds start after 0 to 13 idle clk_cfg cycles, at several phases of the transfer loop.
   rounds = 0;
   waits = 0;
   for (int round = 0; round < 14; round++) begin
