@@ -388,3 +388,13 @@ it. Area is standard-cell area without fill.
      - 3 M6 shorts against the halo (signoff routing); DRC and LVS pass
      - 4,748.2 um2 (30,809 cells)
      - `top-r21 <top-r21.rst>`_
+   * - tile-r13
+     - tile
+     - GDS, both ECOs, from an empty build folder on a new machine (make signoff-tile-layout, 6 threads); scan_en timed in shift; signoff PASS (run twice), figures as tile-r12's but for 14,164 timed endpoints and 8.83 mW
+     - +11.50 ps
+     - 0
+     - +7.25 ps
+     - 0
+     - 0
+     - 3,373.2 um2 (24,329 cells)
+     - `tile-r13 <tile-r13.rst>`_
