@@ -229,7 +229,7 @@ task automatic test_reset_cfg();
   stim.generate_ops = 1'b1;
   cycles(200);
 
-  // one clear, so the toggle stands at 1 when the reset comes
+  // one clear before the resets, which none of them may repeat
   quiet_write(4'h0, 32'h3);
   cycles(300);
 
