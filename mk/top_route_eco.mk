@@ -10,17 +10,19 @@
 TOP_ROUTE_ECO_SPEF_DIR ?= $(BUILD)/signoff/miq_eco/parasitics
 TOP_ROUTE_ECO_RESULTS   = $(abspath $(BUILD))/miq/results/asap7/miq/reco
 TOP_ROUTE_ECO_ARGS     ?= ROUTE_ECO_DESIGN_REPAIR=0 ROUTE_ECO_SETUP_MOVES="vt_swap sizeup swap" \
-                          $(TOP_ROUTE_ECO_TRIAL_ARGS)
-# Settings that whole runs with the far pins' clock chains used (run top-r21) and the flow without
-# them has not (run top-r20), so empty here: the top's layers for the ECO's global routes (M7 over
-# the tiles, flow/lib/top_eco_layers.tcl; without them nets that had crossed the tiles on M7 went
-# round them on M2 to M4, top-r19's ECO trials A and B), 13 ps of hold uncertainty at the tiles'
-# clock pins in the repair (the SDC's 8 ps and 5 ps for the clock slew at the pin that the tile's
-# views do not carry), and six rounds that read sign-off's parasitics again after the repair, since
-# the repair times every net it touches by a placement estimate (top-r19's trials: +3.62 ps
-# repaired, -25.87 ps on the extracted wires of the same nets):
-#   TOP_ROUTE_ECO_TRIAL_ARGS = ROUTE_ECO_GRT_TCL=$(CURDIR)/flow/lib/top_eco_layers.tcl \
-#     ROUTE_ECO_HOLD_PIN_UNCERTAINTY="u_tile*/clk 13" ROUTE_ECO_SPEF_ROUNDS=6
+                          $(TOP_ROUTE_ECO_LAYERS) $(TOP_ROUTE_ECO_TRIAL_ARGS)
+# The ECO's global routes keep the top's layers (M7 over the tiles, flow/lib/top_eco_layers.tcl).
+# Without them the changed nets that had crossed the tiles on M7 went round them on M2 to M4: on
+# top-r19's databases the route ECO went from +3.62 ps repaired to -80.23 ps routed, and -17.09 ps
+# with the layers (trial B); in top-r22's first pass, 18 of 76 changed nets over 40 um left M5 and
+# above, u_tile6/ev_sta_index[7] came to 358.6 ps of slew and setup to -66.15 ps (+3.11 repaired).
+TOP_ROUTE_ECO_LAYERS   ?= ROUTE_ECO_GRT_TCL=$(CURDIR)/flow/lib/top_eco_layers.tcl
+# Settings that run top-r21 used with the far pins' clock chains and the flow has not: 13 ps of
+# hold uncertainty at the tiles' clock pins in the repair (the SDC's 8 ps and 5 ps for the clock
+# slew at the pin that the tile's views do not carry), and six rounds that read sign-off's
+# parasitics again after the repair, since the repair times every net it touches by a placement
+# estimate (top-r19's trials: +3.62 ps repaired, -25.87 ps on the extracted wires of the same nets):
+#   TOP_ROUTE_ECO_TRIAL_ARGS = ROUTE_ECO_HOLD_PIN_UNCERTAINTY="u_tile*/clk 13" ROUTE_ECO_SPEF_ROUNDS=6
 # Tried on top-r19's databases only: the nets routed again inside the guides of the top's own
 # global route, ROUTE_ECO_KEEP_GUIDES=1 (runs/top-r19.rst, trials C and D2).
 TOP_ROUTE_ECO_TRIAL_ARGS ?=
