@@ -20,26 +20,27 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins, released through a two-flop synchronizer in their own domain"
 
-# Sign-off does not search the shift mode for crossings, since it only shifts the chains, so the
-# reset bypass of scan_mode needs no entry of its own.
+# The shift mode holds both resets released, so the reset bypass of scan_mode needs no entry of
+# its own. Its capture cycles (scan_en low) run the register port's handshake as in func, so the
+# handshake's entries name both modes.
 
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.xfer_req"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request of the four-phase configuration transfer, clk_cfg to clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.xfer_ack"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "acknowledge of the configuration transfer, clk_core to clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.xfer_pred_en", "u_cfg_port.xfer_decay", "u_cfg_port.xfer_clear"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held stable from before the request rises until the acknowledge falls; the core samples them on its synchronized request"
 
 # register port bits that no register uses
