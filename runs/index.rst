@@ -398,3 +398,13 @@ it. Area is standard-cell area without fill.
      - 0
      - 3,373.2 um2 (24,329 cells)
      - `tile-r13 <tile-r13.rst>`_
+   * - top-r22
+     - top
+     - make signoff --record over tile-r13's steps, the top from synthesis with the mended register port and scan_en timed in shift; first route ECO -66.15 ps routed (18 long nets off M5 and above), stopped; with the top's layers in the ECO's global routes (62116de) +2.12 ps; signoff FAIL (crossings, mended in the configuration; slew at u_tile6/ev_sta_index[7] 358.6 ps; port skew 62.7 ps at SS; 2 M6 shorts against the tile halo)
+     - +2.10 ps
+     - 0
+     - +3.61 ps
+     - 0
+     - 2 M6 shorts (signoff routing); DRC and LVS pass
+     - 4,771.3 um2 (31,138 cells)
+     - `top-r22 <top-r22.rst>`_

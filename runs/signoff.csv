@@ -16,19 +16,19 @@ miq,setup_slack_ns,0.001794
 miq,synth_cells,19076
 miq,timed_endpoints,21018
 miq,wire_length_um,952114
-miq_tile,bench_cycles,8474
+miq_tile,bench_cycles,8477
 miq_tile,bench_sustained_issues_per_cycle,3
-miq_tile,bench_virus_end_ns,9367.9
-miq_tile,bench_virus_start_ns,479.9
+miq_tile,bench_virus_end_ns,9371.3
+miq_tile,bench_virus_start_ns,483.3
 miq_tile,cell_area_um2,3373.23
 miq_tile,core_area_um2,6552.69
 miq_tile,die_area_um2,6739.6
 miq_tile,excepted_endpoints,0
-miq_tile,exceptions,2
+miq_tile,exceptions,1
 miq_tile,hold_slack_ns,0.007247
 miq_tile,period_ns,1.111
-miq_tile,power_mw,8.77686
+miq_tile,power_mw,8.83022
 miq_tile,setup_slack_ns,0.011499
 miq_tile,synth_cells,23277
-miq_tile,timed_endpoints,11416
+miq_tile,timed_endpoints,14164
 miq_tile,wire_length_um,278938
