@@ -152,7 +152,7 @@ What failed, and what followed:
 
 - crossings. With ``scan_en`` free in shift, sign-off searches that mode's capture cycles and finds
   the register port's handshake there, whose entries named ``func`` alone. The entries now name
-  both modes (commit after 62116de); ``signoff run --only crossings`` on these databases passes
+  both modes (commit a1c9673); ``signoff run --only crossings`` on these databases passes
   (8 of 8).
 - electrical. ``u_tile6/ev_sta_index[7]`` is over the slew limit already in sign-off's extraction
   of the routed top, before any ECO, and the top's route ECO, which runs without design repair,
@@ -162,3 +162,21 @@ What failed, and what followed:
 - routing. Two M6 shorts against the tiles' routing halo at x = 138.423 um, of two nets that were
   in the base route's violations and that the route ECO routed again, as in top-r21. Open.
 
+
+Own checks
+----------
+
+``make own-checks`` on the final databases (tile-r13 and top-r22): the four-state run, the scan
+shift of the tile and of the top (71 chains, 24,257 scan flops), the SLVT share (24.07% of the
+tile, 22.19% of 225,770 cells), the drop per tile instance and both floorplan checks pass; flat
+timing fails, as before:
+
+.. code-block:: text
+
+   func SS:  setup -13.5 ps (TNS -31.9 ps), hold +19.2 ps, tile clock slew 133.9 ps
+   func FF:  setup +325.5 ps, hold +3.3 ps, tile clock slew 131.1 ps
+   shift SS: setup +4.99 ns, hold +19.2 ps; shift FF: setup +5.36 ns, hold +3.3 ps
+   FLAT TIMING FAIL (func SS, shift SS, func FF, shift FF)
+
+Not run on top-r22: ``make handoff``, ``make power-table``, ``make pin-table``, the drop maps and
+``signoff run --release``.

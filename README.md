@@ -29,15 +29,14 @@ whose handshake entries named the functional mode alone; they now name the shift
 `signoff run --only crossings` on top-r22's databases passes. Three stand open in
 `signoff/pending`: the slew at `u_tile6/ev_sta_index[7]` (358.6 ps at SS against 320), the skew
 at the port registers (62.7 ps against 55.6), and two M6 shorts against the tiles' routing halo.
-{OWN}
+The own checks on top-r22 pass except flat timing: the four-state run, the scan shift of the tile and of the top (71 chains), the SLVT share (22.19% of 225,770 cells), the drop per tile instance and the floorplan checks. Flat timing gives functional SS setup -13.5 ps (TNS -31.9 ps, hold +19.2 ps), functional FF +325.5 ps and hold +3.3 ps, shift +4.99 ns and +19.2 ps at SS, and a clock slew of 133.9 ps at the tiles' first cells against 30 ps.
 
 Release 1.0 (`doc/release_notes.rst`, runs tile-r12 and top-r20, both levels signed off) is the
 last signed-off state; it predates the mended register port, so it has the two faults that
 b156a19 removes and does not time `scan_en` in shift.
 
-Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts, as
-recorded for top-r20 (functional SS -15.5 ps at 5 endpoints behind `u_tile0` and `u_tile1`, clock
-slew at the tiles' first cells 158.9 ps against 30 ps). The tree drives the clock pins of
+Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts (top-r22:
+functional SS -13.5 ps, clock slew at the tiles' first cells 133.9 ps against 30 ps). The tree drives the clock pins of
 `u_tile0`, `u_tile1`, `u_tile6` and `u_tile7`, which face away from the center band, over about
 140 um of wire, and the tile's Liberty view, written with an ideal clock edge, does not carry what
 that slew costs the tile's own tree, so the top's sign-off reads those launches early. Three
@@ -70,14 +69,14 @@ port's rules in `doc/interface.rst` that the bench's `cfg_clear` and `cfg_transf
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r13 with both ECOs, signoff |
 | `clk_core` setup at SS, top | as above | +2.10 ps (shift: +4.99 ns) | top-r22 after its ECOs, signoff |
 | `clk_core` hold at FF, top | as above | +3.61 ps (shift: +3.61 ps, `scan_en` included) | top-r22 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -15.5 ps at 5 endpoints (TNS -46.7 ps), hold +24.8 ps; func FF: setup +316.8 ps, hold +2.6 ps; shift: +5.34 ns and +27.1 ps at SS, +5.61 ns and +4.2 ps at FF; tile clock slew 158.9 ps at SS, 155.4 ps at FF (**open**, missed by five attempts; top-r19's chains: tile clock slew 22.0 ps, flat func SS -21.0 ps, top sign-off -29.6 ps; top-r21's chains with the route ECO's rounds: flat func SS -9.7 ps at one endpoint, FF hold +3.2 ps, tile clock slew 22.0 ps, top sign-off -16.8 ps and 3 halo shorts) | top-r20 and tile-r12, `make flat-timing` |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -13.5 ps (TNS -31.9 ps), hold +19.2 ps; func FF: setup +325.5 ps, hold +3.3 ps; shift: +4.99 ns and +19.2 ps at SS, +5.36 ns and +3.3 ps at FF; tile clock slew 133.9 ps at SS, 131.1 ps at FF (**open**, missed by five attempts; top-r21's chains: flat func SS -9.7 ps at one endpoint, tile clock slew 22.0 ps, top sign-off -16.8 ps and 3 halo shorts) | top-r22 and tile-r13, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
 | tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r13 with both ECOs, signoff |
 | channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r20, `make top-final-check` |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r12, top-r20, signoff routing and wire lengths |
-| SLVT share | at most 32% of cells | 24.07% of the tile, 22.28% of the whole block (225,490 cells) | tile-r12 and top-r20 after their ECOs, `make vt-share` |
+| SLVT share | at most 32% of cells | 24.07% of the tile, 22.19% of the whole block (225,770 cells) | tile-r13 and top-r22 after their ECOs, `make vt-share` |
 | IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.37% VDD (`u_tile2`), 1.24% VSS (`u_tile3`) | top-r20 and tile-r12, `make ir-per-instance` |
 | top's own IR drop at virus power | 1.8% (the top's share) | 1.25% VDD, 1.52% VSS | top-r22 after its ECOs, signoff ir |
 | tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r12 with both ECOs, signoff ir (virus window); tile-r13 passes it |
@@ -133,8 +132,8 @@ The figures above come from the runs named in the table, whose records are in `r
 tile-r13 and top-r22 come from the `make signoff SIGNOFF_ARGS=--record` described above: its
 `signoff run` on both levels (the tile's rows of `runs/signoff.csv` are tile-r13's; the top's
 failed run wrote no row that stands, so the top's rows are still top-r20's) and its own checks.
-The rows still naming top-r20 and tile-r12 (flat timing's first figures, the SLVT share, the drop
-per tile instance, the power table, the tile's slew and skew) come from release 1.0's run, at
+The rows still naming top-r20 and tile-r12 (the drop per tile instance, the channels, the scan
+chains, the power table, the tile's slew and skew) come from release 1.0's run, at
 commit 2584525, with its power table, hand-off views, drop maps and pin table; `make handoff`,
 `make power-table`, `make pin-table` and `signoff run --release` have not been run on top-r22.
 The flow at HEAD is top-r22's, with the crossings entries mended after it (only `signoff run` reads
