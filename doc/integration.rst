@@ -200,17 +200,20 @@ that power. The drop above the bumps belongs to the chip.
 What the chip must provide
 ==========================
 
-* Drivers no stronger than ``BUFx2_ASAP7_75t_R`` on every input and
-  ``BUFx8_ASAP7_75t_R`` on the clocks, and at most 5 fF on every output.
+* Drivers at least as strong as ``BUFx2_ASAP7_75t_R`` on every input, clocks driven like
+  ``BUFx8_ASAP7_75t_R``, and at most 5 fF on every output.
 * Input arrivals and output requirements within the budgets of the interface document
   (dispatch 400 ps, wakeup 580 ps, store address and violation 500 ps, flush 560 ps,
-  issue 450 ps, register port 40% of its period), against the mean clock arrival.
+  issue 450 ps, register port 40% of its period), against the mean clock arrival. These
+  are the latest arrivals. The earliest, which the constraints use for hold, is 0 ps from
+  the mean clock arrival on every input but the resets.
 * A sender that keeps the dispatch rules: fields stable while a slot waits, stores in
   store-queue order, ``disp_port`` never 3, ``disp_base_ready`` reflecting every wakeup
   sampled two or more edges before an op is first presented, and no wrong-path op after
   the edge at which it samples a flush.
-* Store-address events only for stores that have issued, and a flush with the
-  ``flush_sq_index`` of its first flushed store.
+* Store-address events only for stores that have issued, and a flush whose
+  ``flush_sq_index`` names the oldest store that it kills or that is not yet accepted, as
+  the interface document defines it.
 * Pipes that drop an op they sample one edge after a flush when it is younger than that
   flush. Such an op was registered for issue before the flush was known.
 

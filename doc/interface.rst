@@ -6,10 +6,11 @@ The scheduler ``miq`` is seen through six interfaces on ``clk_core`` (dispatch, 
 wakeup, store address, violation and flush) and a register port on ``clk_cfg``. Every
 ``clk_core`` input is registered at the pins before the logic uses it, except that the
 next value of ``disp_ready`` counts the slots being accepted at the pins. Every output
-comes straight from a flop, gated only by the registered reset of its own domain. This
-document says what can be seen at those pins, cycle by cycle, and is written so that a
-reference model can be built from it without the RTL. The pipeline behind the pins is
-described in the specification.
+except ``iss_valid`` comes straight from a flop, gated only by the registered reset of
+its own domain. ``iss_valid`` also passes the south band's flush compare after its flops
+(see Flush). This document says what can be seen at those pins, cycle by cycle, and is
+written so that a reference model can be built from it without the RTL. The pipeline
+behind the pins is described in the specification.
 
 Counting cycles
 ===============
@@ -269,9 +270,10 @@ Dispatch
 
 A slot transfers at an edge where ``disp_valid[s]`` is high and ``disp_ready`` (as driven
 in the cycle before that edge) is high. The four slots of a group transfer at the same
-edge, and a group may have holes. While a slot is valid and not accepted, the sender
-holds all its fields stable, except that ``disp_base_ready`` may rise and that the slot
-is withdrawn after a flush (see the flush contract below). Stores are presented in
+edge, and a group may have holes. A slot's fields carry no meaning while its
+``disp_valid[s]`` is low. While a slot is valid and not accepted, the sender holds all
+its fields stable, except that ``disp_base_ready`` may rise and that the slot is
+withdrawn after a flush (see the flush contract below). Stores are presented in
 store-queue order, so each store's ``payload[15:10]`` equals the store tail modulo 64.
 The tail is a 7-bit count (with a wrap bit) that is 0 after a core reset, rises by one
 for each accepted store in slot order, and takes ``flush_sq_index`` at a flush.
@@ -311,11 +313,12 @@ the resident entry, so an op is never left waiting on a wakeup sampled at Ep-1 o
 
 Rename must reflect in ``disp_base_ready`` every wakeup sampled at Ep-2 or earlier, and
 every wakeup sampled while the core ignores events after a core reset (up to Ex+2, see
-below). That is the whole contract. In particular the sender never has to update
+below). An op held on the pins through a core reset counts as first presented at Ex+3.
+That is the whole contract. In particular the sender never has to update
 ``disp_base_ready`` while a slot waits: the north band keeps one sticky bit per slot that
 collects matching wakeups while the slot is valid and not accepted. The sticky bit of a
-slot is cleared at an edge where the slot is accepted, where ``disp_valid[s]`` is low,
-or where a flush is sampled that its op is younger than, so a slot that is withdrawn or
+slot is cleared at an edge where the slot is accepted, where ``disp_valid[s]`` is low, or
+where a flush is sampled that its op is younger than, so a slot that is withdrawn or
 replaced after a flush starts afresh.
 
 As examples, take a load with base tag 37 accepted at E0, first presented at E0. A wakeup
@@ -432,7 +435,8 @@ Flush
 =====
 
 A flush carries ``flush_rob_id``, the last ROB ID to survive, and ``flush_sq_index``,
-the pointer (with its wrap bit) of the first flushed store.
+the pointer (with its wrap bit) of the oldest store that the flush kills or that is not
+yet accepted at the flush's edge, which is the tail when no accepted store is killed.
 
 An op X is younger than the flush when ``(X.rob_id - flush_rob_id) mod 1024`` is in 1 to
 512. The op with ID ``flush_rob_id`` itself survives. This one function is used
@@ -471,6 +475,9 @@ kills sets nothing. Both pointers carry the wrap bit, so the number of flushed s
 * Flush of every store. 64 stores are in flight, the oldest at index 13 with wrap 0, so
   the tail is 77 (index 13, wrap 1). A flush with ``flush_sq_index`` = 13 flushes 64
   stores, clears all 64 bits and sets the tail to 13.
+* Flush with an older store waiting. The tail is 63 (wrap 0), and a group whose store at
+  63 is older than the flush waits with ``disp_ready`` low. ``flush_sq_index`` is 63, so
+  no store is flushed, and the waiting store is accepted later at 63.
 
 A load with an edge to a flushed store is younger than that store, so the same flush
 kills it.
@@ -503,14 +510,14 @@ Register port
 =============
 
 A transfer completes at a ``clk_cfg`` edge where ``cfg_req`` and ``cfg_ack`` are both
-high. The requester holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until
-then. At an edge F0 that samples ``cfg_req`` high while ``cfg_ack`` is low, the block
-registers ``cfg_ack`` high, performs a write, or registers read data on ``cfg_rdata``.
-The requester samples ``cfg_ack`` at F1, which completes the transfer, and ``cfg_ack``
-is registered low at F1. ``cfg_rdata`` carries the read data while ``cfg_ack`` is high
-and is 0 in every other cycle. A requester that keeps ``cfg_req`` high after F1 starts
-the next transfer, which the block takes at F2, so transfers can follow every two
-cycles.
+high. The requester holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+until then. At an edge F0 that samples ``cfg_req`` high while ``cfg_ack`` is low, the
+block registers ``cfg_ack`` high, performs a write, or registers read data on
+``cfg_rdata``. The requester samples ``cfg_ack`` at F1, which completes the transfer, and
+``cfg_ack`` is registered low at F1. ``cfg_rdata`` carries the read data while
+``cfg_ack`` is high after a read and is 0 in every other cycle. A requester that keeps
+``cfg_req`` high after F1 starts the next transfer, which the block takes at F2, so
+transfers can follow every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -551,20 +558,20 @@ cycles.
      -
      -
      - 0
-     - read 0, writes are ignored
+     - read 0, writes are ignored and have no effect on ``SYNCED``
 
-Bits not listed read 0 and ignore writes. A write to STATUS is ignored.
+Bits not listed read 0 and ignore writes. A write to STATUS is ignored and has no effect
+on ``SYNCED``.
 
 Crossing to the core. The ``clk_cfg`` side sends ``PRED_EN``, ``DECAY`` and a clear
 request to the core in a loop of four-phase request and acknowledge transfers through
 two-flop synchronizers. A ``CLEAR`` write is held pending until the next transfer is
 loaded, and that transfer carries the clear. Several ``CLEAR`` writes carried by one
 transfer give one clear, and a write made at the edge that loads a transfer waits for the
-next one. A ``clk_cfg`` reset drops a pending clear, and a reset of either domain never
-clears the table by itself. The three values of one transfer take effect at one
-``clk_core`` edge. ``SYNCED`` reads 1 once the core has acknowledged a transfer that the
-``clk_cfg`` side started after the last write took effect and after the last ``clk_cfg``
-reset ended.
+next one. A ``clk_cfg`` reset drops a pending clear, and neither reset makes a transfer
+carry a clear. The three values of one transfer take effect at one ``clk_core`` edge.
+``SYNCED`` reads 1 once the core has acknowledged a transfer that the ``clk_cfg`` side
+started after the last write took effect and after the last ``clk_cfg`` reset ended.
 
 The ``clk_core`` edge at which a written value takes effect is not fixed at the pins,
 because the two clocks are asynchronous. It lies after the write completes and before a
@@ -620,8 +627,8 @@ Ex+2, and Ex+3 is the first edge at which the domain's logic runs normally. For
      - ``cfg_req`` is ignored
    * - first access after it
      - the core takes the current register values in its first transfer after Ex+3 (at
-       E\ :sub:`c`), registers ``disp_ready`` high at E\ :sub:`c+1` and accepts a group
-       at E\ :sub:`c+2` at the earliest
+       E\ :sub:`c`, Ex+4 at the earliest), registers ``disp_ready`` high at E\ :sub:`c+1`
+       (Ex+5 at the earliest) and accepts a group at E\ :sub:`c+2` at the earliest
      - a request sampled at Fx+3 or later (or held through the reset) is acknowledged
        at that edge and completes one edge later, against the reset values
    * - what the other domain sees

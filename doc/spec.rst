@@ -92,9 +92,10 @@ Pipeline
 ========
 
 Edge E0 samples a request at the pins. Every input on ``clk_core`` is registered in
-capture flops first, and every output leaves from a flop. The one path from the pins to
-a flop other than a capture flop is the next value of ``disp_ready``, which counts the
-slots being accepted at that edge.
+capture flops first, and every output except ``iss_valid`` leaves from a flop.
+``iss_valid`` also passes the south band's flush compare after its flops (see Grant
+merge). The one path from the pins to a flop other than a capture flop is the next value
+of ``disp_ready``, which counts the slots being accepted at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ stable while the request is high and are captured on the core side under the syn
 request. A ``CLEAR`` write sets a pending bit, and the next transfer to be loaded carries
 the clear and empties the bit. Several writes before that load give one clear, and a write
 at the load edge waits for the following transfer. The bit is 0 after a ``clk_cfg`` reset,
-so a reset of either domain can't create a clear.
+so neither reset makes a transfer carry a clear.
 
 The core captures a transfer at one edge and applies it at the next, the apply edge. At
 that edge ``PRED_EN`` and ``DECAY`` take their new values and a carried clear empties the
