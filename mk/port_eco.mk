@@ -1,6 +1,6 @@
 # Port repeater ECO on the top after its route ECO, in the variant 'peco': a repeater on each
-# output port net whose slew at the slow corner is over PORT_REPEATER_SLEW, set halfway along the
-# run from its driver to the pin (flow/lib/port_repeaters.tcl); then the route ECO
+# output port net and each net to a tile input whose slew at the slow corner is over
+# PORT_REPEATER_SLEW, set halfway from its driver to the pin (flow/lib/port_repeaters.tcl); then the route ECO
 # (flow/lib/route_eco.tcl) routes those nets again, with every other wire standing. Its timing
 # repair runs with no setup margin: with the route ECO's 3 ps, the first run of this step resized
 # two cells on paths at +1.80 ps (the merge's _26780_ and place14581 on the path into

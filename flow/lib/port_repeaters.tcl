@@ -1,5 +1,6 @@
-# Repeaters on the top's output port nets whose slew is over PORT_REPEATER_SLEW (ps) at the slow
-# corner, set halfway along the driver's run to the pin, for the route ECO to route
+# Repeaters on the top's output port nets and nets to tile inputs whose slew is over
+# PORT_REPEATER_SLEW (ps) at the slow corner, set halfway from the driver to the pin, for the
+# route ECO to route
 # (mk/port_eco.mk). Port buffering sets input buffers at their pins, and the planned repeaters
 # cover the crossings between bands; an output pin far from its driver had neither. On top-r14,
 # scan_out[63] (u_tile7's scan_out[7], taken to the west edge at (0, 24.96) um) was driven by one
@@ -116,6 +117,144 @@ foreach item $slews {
     puts [format "port repeaters: %s at %.1f ps, %s (%s) at (%.2f, %.2f) um between %s and the pin" \
         [$bterm getName] $slew [$repeater getName] [get_name $buffer_cell] [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] [$driver getName]]
+}
+
+# Tile inputs. The route ECO's repair leaves macro pins alone, and the tiles' views give their
+# inputs no slew limit, so a net that an ECO routes along lower layers can reach sign-off over the
+# limit. Each tile input over the limit gets a repeater for the loads over it, at the point of the
+# net's routed wire that lies in the rows and nearest halfway between the driver and those loads.
+# A net whose wire has no such point within a quarter of halfway is named and left as it is.
+set row_clearance_x [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
+set row_clearance_y [expr {round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
+proc in_rows {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        return 0
+    }
+    foreach box $::macros {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 - $::row_clearance_x && $x < $x2 + $::row_clearance_x && \
+            $y > $y1 - $::row_clearance_y && $y < $y2 + $::row_clearance_y} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# points every micron along the centre lines of a wire's segments
+proc wire_points {wire step} {
+    set points {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set box [$shape getBox]
+            set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box dx] > [$box dy]} {
+                for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+                    lappend points [list $x $y1]
+                }
+            } else {
+                for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $step} {
+                    lappend points [list $x1 $y]
+                }
+            }
+        }
+    }
+    rename $walker ""
+    return $points
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tile_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            error "port repeaters: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            dict lappend tile_pins [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+}
+puts "port repeaters: [dict size $tile_pins] nets to tile inputs over $limit ps"
+dict for {name over} $tile_pins {
+    set net [$block findNet $name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    set worst [tcl::mathfunc::max {*}[lmap item $over {lindex $item 1}]]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+        puts [format "port repeaters: %s at %.1f ps has %d drivers and %d ports, left as it is" $name $worst \
+            [llength $drivers] [llength [$net getBTerms]]]
+        continue
+    }
+    set driver [[lindex $drivers 0] getInst]
+    lassign [iterm_center [lindex $drivers 0]] dx dy
+    set sum_x 0
+    set sum_y 0
+    foreach item $over {
+        lassign [iterm_center [lindex $item 0]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set lx [expr {$sum_x / double([llength $over])}]
+    set ly [expr {$sum_y / double([llength $over])}]
+    set best {}
+    foreach point [wire_points [$net getWire] [expr {round($dbu)}]] {
+        lassign $point x y
+        if {![in_rows $x $y]} {
+            continue
+        }
+        set near [expr {abs($x - $dx) + abs($y - $dy)}]
+        set far [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$near + $far == 0} {
+            continue
+        }
+        set off [expr {abs($near / double($near + $far) - 0.5)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off $x $y]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] > 0.25} {
+        puts [format "port repeaters: %s at %.1f ps has no point of its wire in the rows near halfway, left as it is" \
+            $name $worst]
+        continue
+    }
+    lassign $best off x y
+    set loads [lmap item $over {get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_rep -net_name port_rep_net
+    set repeater [[[lindex $over 0 0] getNet] getName]
+    set repeater_inst [get_cells -of_objects [get_pins -of_objects [get_nets $repeater] -filter "direction == output"]]
+    lappend added [sta::sta_to_db_inst $repeater_inst]
+    lappend nets $name $repeater
+    puts [format "port repeaters: %s at %.1f ps (%d of its loads), %s (%s) at (%.2f, %.2f) um on its wire between %s and the loads" \
+        $name $worst [llength $over] [get_full_name $repeater_inst] [get_name $buffer_cell] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$driver getName]]
 }
 
 detailed_placement
