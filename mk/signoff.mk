@@ -25,7 +25,8 @@ TILE_RECO_INPUTS  = constraints/miq_tile.sdc flow/lib/route_eco.tcl flow/lib/wri
 TOP_INPUTS        = rtl constraints/miq_func.sdc constraints/miq_shift.sdc flow/miq flow/lib/pins.tcl \
                     flow/lib/scan.tcl mk/top.mk
 TOP_ECO_INPUTS    = constraints/miq_func.sdc flow/lib/vt_eco.tcl mk/top.mk
-TOP_RECO_INPUTS   = constraints/miq_func.sdc flow/lib/route_eco.tcl flow/lib/top_eco_layers.tcl mk/top_route_eco.mk
+TOP_RECO_INPUTS   = constraints/miq_func.sdc flow/lib/route_eco.tcl flow/lib/top_eco_layers.tcl flow/lib/clock_vt_balance.tcl \
+                    mk/top_route_eco.mk
 TOP_PECO_INPUTS   = constraints/miq_func.sdc flow/lib/port_repeaters.tcl flow/lib/route_eco.tcl flow/lib/top_eco_layers.tcl mk/top_route_eco.mk \
                     mk/port_eco.mk flow/lib/halo_route_eco.tcl
 TILE_RC_INPUTS    = signoff/miq_tile.toml signoff/miq_tile.flow.toml signoff/miq_tile.limits.toml constraints/miq_tile.sdc

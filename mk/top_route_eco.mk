@@ -33,10 +33,15 @@ signoff-top-eco-parasitics: ## signoff's extraction of the top after its thresho
 	signoff run signoff/miq.toml -D tile_results=$(TILE_FINAL) -D top_results=$(TOP_ECO_RESULTS) \
 	  --only parasitics -j $(THREADS) --out $(BUILD)/signoff/miq_eco
 
+# The port registers' clock arrivals are balanced by threshold voltage first
+# (flow/lib/clock_vt_balance.tcl), against the same extraction, so that the route ECO's repair
+# sees the clocks that sign-off will.
 define top_route_eco
 	mkdir -p $(TOP_ROUTE_ECO_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_ROUTE_ECO_RESULTS)/
 	cp constraints/miq_func.sdc $(TOP_ROUTE_ECO_RESULTS)/eco_input.sdc
+	$(TOP_FLOW) FLOW_VARIANT=reco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_vt_balance.tcl \
+	  RUN_LOG_NAME_STEM=6_clock_vt_balance ECO_SPEF_DIR=$(abspath $(TOP_ROUTE_ECO_SPEF_DIR)) CORNERS=slow
 	$(TOP_FLOW) FLOW_VARIANT=reco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=$(1) ECO_SPEF_DIR=$(abspath $(TOP_ROUTE_ECO_SPEF_DIR)) CORNERS="slow fast typical" \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/miq_tile_typical.lib' $(TOP_ROUTE_ECO_ARGS) ROUTE_ECO_DRC=$(TOP_ROUTE_DRC) $(2)
