@@ -162,9 +162,11 @@ Each tile has a routing halo on M1 to M6 for the top, from 0.2 um inside its edg
 beyond it, on its sides and its far edge. The tile's abstract stops its obstruction 49 to 67 nm
 short of the east and west edges, and top-r10's router ended M6 wires in that sliver (4 shorts
 after 64 passes). Beside the pin edge the halo leaves M3 and M5 open for 0.4 um, so the corner
-pins are reached from outside the tile. In top-r11 the router's 16 last violations then lay on
-the halo's outer edge instead, and the resize-and-reroute ECO, which routes those nets again,
-cleared them.
+pins are reached from outside the tile. The halo ends inside a gcell of the 0.57 um grid, and the
+detailed router's last violations lie at its outer edge, where a guide stepped down from M7 in
+that gcell and every M7 track above it lies over the halo. The route ECOs route those nets again,
+and their global routes block M2 to M6 from the tile's side to just past the next gcell line, so
+that a net leaves M7 outside the halo.
 
 Repeaters on the crossings
 --------------------------

@@ -91,10 +91,15 @@ since the top reads the tile's abstracts.
    * - ``make tile-route-eco``, ``make top-route-eco``
      - cells added or resized on the variant ``eco`` against sign-off's parasitics, and only the
        changed nets and those in the router's last violations routed again (``reco``), which
-       sign-off judges at the tile
+       sign-off judges at the tile; at the top, the port registers' clock buffers are first
+       moved by threshold voltage towards the mean arrival (``flow/lib/clock_vt_balance.tcl``)
    * - ``make top-port-eco``
-     - at the top, a repeater halfway along each output port net whose slew at SS is over 288 ps
-       (90% of the limit), and those nets routed again (``peco``), which sign-off judges
+     - at the top, a repeater halfway along each output port net and each net to a tile input
+       whose slew at SS is over 288 ps (90% of the limit), and those nets routed again
+       (``peco``)
+   * - ``make top-final-eco``
+     - at the top, a last threshold-voltage ECO against sign-off's extraction of ``peco``
+       (``veco``), which sign-off judges
    * - ``make handoff``
      - every view in the table above
    * - ``make signoff``
@@ -147,7 +152,9 @@ latency.
      - 35 ps
 
 The tiles' registers are brought to the same mean by a buffer in front of each tile's clock pin
-where the tree reaches it early (``flow/miq/clock_balance.tcl``).
+where the tree reaches it early (``flow/miq/clock_balance.tcl``). After routing, the route ECO
+moves clock buffers above port registers that sit more than 40 ps from the mean one threshold
+voltage towards it, against the extracted wires (``flow/lib/clock_vt_balance.tcl``).
 
 ``rst_core_n`` and ``rst_cfg_n`` enter on the west edge and may be asserted and released
 at any time, with no relation to either clock. The block synchronizes both edges inside.
