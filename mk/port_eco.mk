@@ -1,14 +1,17 @@
 # Port repeater ECO on the top after its route ECO, in the variant 'peco': a repeater on each
-# output port net and each net to a tile input whose slew at the slow corner is over
-# PORT_REPEATER_SLEW, set halfway from its driver to the pin (flow/lib/port_repeaters.tcl); then the route ECO
-# (flow/lib/route_eco.tcl) routes those nets again, with every other wire standing. Its timing
-# repair runs with no setup margin: with the route ECO's 3 ps, the first run of this step resized
+# output port net whose slew at the slow corner is over PORT_REPEATER_SLEW, and each net to a tile
+# input over PORT_REPEATER_TILE_SLEW, set halfway from its driver to the pin
+# (flow/lib/port_repeaters.tcl); then the route ECO (flow/lib/route_eco.tcl) routes those nets
+# again, with every other wire standing. Its timing repair runs with no setup margin: with the route ECO's 3 ps, the first run of this step resized
 # two cells on paths at +1.80 ps (the merge's _26780_ and place14581 on the path into
 # u_alloc.ready_q), and their rerouted nets left setup at -1.25 ps.
 
 TOP_PORT_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/peco
 # 90% of the SDC's limit of 320 ps
 PORT_REPEATER_SLEW  ?= 288
+# Tile inputs: 97% of the limit. The flow's extraction of the routed top gave the worst tile input
+# within 0.01 ps of sign-off's (358.61 and 358.62 ps).
+PORT_REPEATER_TILE_SLEW ?= 310
 PORT_REPEATER_CELL  ?= BUFx6f_ASAP7_75t_SL
 # The nets in the route ECO's last router violations are routed again here too: in top-r18 the
 # route ECO left one M2 spacing violation at a tile's routing halo (net29087, x = 149.39 um), and
@@ -27,7 +30,7 @@ top-port-eco: $(TILE_PORTS) ## top: repeaters on long output port nets of the va
 	for corner in SS FF TT; do ln -s ../6_final.spef $(TOP_PORT_ECO_RESULTS)/spef/$$corner.spef; done
 	$(TOP_FLOW) FLOW_VARIANT=peco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/port_repeaters.tcl \
 	  RUN_LOG_NAME_STEM=6_port_repeaters CORNERS=slow PORT_REPEATER_SLEW=$(PORT_REPEATER_SLEW) \
-	  PORT_REPEATER_CELL=$(PORT_REPEATER_CELL)
+	  PORT_REPEATER_TILE_SLEW=$(PORT_REPEATER_TILE_SLEW) PORT_REPEATER_CELL=$(PORT_REPEATER_CELL)
 	cat $(TOP_PORT_ECO_RESULTS)/port_repeaters.rpt $(wildcard $(TOP_ROUTE_ECO_DRC_LEFT)) > $(TOP_PORT_ECO_RESULTS)/port_eco_nets.rpt
 	$(TOP_FLOW) FLOW_VARIANT=peco TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/lib/halo_route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_route_eco ECO_SPEF_DIR=$(TOP_PORT_ECO_RESULTS)/spef CORNERS="slow fast typical" \

@@ -121,9 +121,13 @@ foreach item $slews {
 
 # Tile inputs. The route ECO's repair leaves macro pins alone, and the tiles' views give their
 # inputs no slew limit, so a net that an ECO routes along lower layers can reach sign-off over the
-# limit. Each tile input over the limit gets a repeater for the loads over it, at the point of the
-# net's routed wire that lies in the rows and nearest halfway between the driver and those loads.
-# A net whose wire has no such point within a quarter of halfway is named and left as it is.
+# limit. Each tile input over PORT_REPEATER_TILE_SLEW gets a repeater for the loads over it, at the
+# point of the net's routed wire that lies in the rows and nearest halfway between the driver and
+# those loads. A net whose wire has no such point within a quarter of halfway is named and left as
+# it is. This threshold lies closer to the limit than the ports' one, because every net repeated is
+# routed again and changes its neighbours' coupling (one such net at 297 ps added 7 fF to u_tile0's
+# clock net and 20 ps to the slew at that tile's first clock cells).
+set tile_limit $::env(PORT_REPEATER_TILE_SLEW)
 set row_clearance_x [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
 set row_clearance_y [expr {round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
 proc in_rows {x y} {
@@ -191,12 +195,12 @@ foreach inst [$block getInsts] {
             error "port repeaters: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
         }
         set slew [get_property $pin slew_max]
-        if {$slew > $limit} {
+        if {$slew > $tile_limit} {
             dict lappend tile_pins [[$iterm getNet] getName] [list $iterm $slew]
         }
     }
 }
-puts "port repeaters: [dict size $tile_pins] nets to tile inputs over $limit ps"
+puts "port repeaters: [dict size $tile_pins] nets to tile inputs over $tile_limit ps"
 dict for {name over} $tile_pins {
     set net [$block findNet $name]
     set drivers {}
