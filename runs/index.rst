@@ -408,3 +408,13 @@ it. Area is standard-cell area without fill.
      - 2 M6 shorts (signoff routing); DRC and LVS pass
      - 4,771.3 um2 (31,138 cells)
      - `top-r22 <top-r22.rst>`_
+   * - top-r23
+     - top
+     - make signoff --record over top-r22's routed top: the route ECO with the halo gcells blocked in its global routes and a clock balance by threshold voltage first, the port repeater ECO with tile inputs (288 ps, then 310 ps after the first pass coupled a repeated net onto u_tile0's clock); signoff PASS on both levels, --release PASS; flat timing as top-r22
+     - +3.57 ps
+     - 0
+     - +3.75 ps
+     - 0
+     - 0 (signoff routing); DRC and LVS pass
+     - 4,768.7 um2 (31,100 cells)
+     - `top-r23 <top-r23.rst>`_

@@ -1,21 +1,21 @@
 name,figure,value
-miq,bench_cycles,8474
+miq,bench_cycles,8477
 miq,bench_sustained_issues_per_cycle,3
-miq,bench_virus_end_ns,9367.9
-miq,bench_virus_start_ns,479.9
-miq,cell_area_um2,4768.96
+miq,bench_virus_end_ns,9371.3
+miq,bench_virus_start_ns,483.3
+miq,cell_area_um2,4768.65
 miq,core_area_um2,95456.6
 miq,die_area_um2,96768
-miq,excepted_endpoints,96
+miq,excepted_endpoints,4846
 miq,exceptions,15
-miq,hold_slack_ns,0.004219
+miq,hold_slack_ns,0.003746
 miq,max_delays_ns,11.111
 miq,period_ns,1.111
-miq,power_mw,95.5833
-miq,setup_slack_ns,0.001794
-miq,synth_cells,19076
-miq,timed_endpoints,21018
-miq,wire_length_um,952114
+miq,power_mw,96.2503
+miq,setup_slack_ns,0.003569
+miq,synth_cells,19119
+miq,timed_endpoints,23455
+miq,wire_length_um,947182
 miq_tile,bench_cycles,8477
 miq_tile,bench_sustained_issues_per_cycle,3
 miq_tile,bench_virus_end_ns,9371.3
