@@ -130,7 +130,7 @@ Clocks and resets
 (10 ns) on the west edge at the north band. They are asynchronous to each other, and the
 block holds every crossing between them. Each must be driven like a ``BUFx8_ASAP7_75t_R``.
 The block balances its own tree, and port budgets count from the mean clock arrival at
-its registers. That mean lies behind the clock pin by the insertion delay below (run top-r20,
+its registers. That mean lies behind the clock pin by the insertion delay below (run top-r23,
 sign-off's extraction), and the chip's tree should treat the block's pin as a sink with that
 latency.
 
@@ -143,11 +143,11 @@ latency.
      - TT
      - FF
    * - ``clk_core``
-     - 397 ps
-     - 306 ps
-     - 255 ps
+     - 405 ps
+     - 312 ps
+     - 260 ps
    * - ``clk_cfg``
-     - 60 ps
+     - 59 ps
      - 44 ps
      - 35 ps
 
@@ -228,7 +228,7 @@ Power and drop
 ==============
 
 Power at FF on the final netlists with sign-off's parasitics, from a zero-delay gate-level
-simulation of the bench (``make power-table``, run top-r20 with tile-r12):
+simulation of the bench (``make power-table``, run top-r23 with tile-r13):
 
 .. list-table::
    :header-rows: 1
@@ -242,68 +242,68 @@ simulation of the bench (``make power-table``, run top-r20 with tile-r12):
      - total (mW)
    * - virus
      - one tile (mean of 8)
-     - 5.615
-     - 3.135
+     - 5.616
+     - 3.144
      - 0.060
-     - 8.810
+     - 8.820
    * - virus
      - the top's own logic
-     - 12.814
-     - 10.984
-     - 0.056
-     - 23.854
+     - 12.885
+     - 11.156
+     - 0.057
+     - 24.097
    * - virus
      - whole block
-     - 57.732
-     - 36.065
-     - 0.536
-     - 94.333
+     - 57.815
+     - 36.305
+     - 0.537
+     - 94.656
    * - workload
      - one tile (mean of 8)
-     - 5.398
-     - 2.961
-     - 0.059
-     - 8.419
+     - 5.400
+     - 2.968
+     - 0.060
+     - 8.428
    * - workload
      - the top's own logic
-     - 12.338
-     - 10.343
-     - 0.055
-     - 22.737
+     - 12.473
+     - 10.635
+     - 0.057
+     - 23.165
    * - workload
      - whole block
-     - 55.525
-     - 34.033
-     - 0.531
-     - 90.088
+     - 55.675
+     - 34.381
+     - 0.537
+     - 90.593
 
 The drops add across the levels: at each tile instance the top's drop at the tile's supply pins
 comes on top of the tile's own worst drop, and the sum at 1.25 times the virus's power must stay
-within 3% (``make ir-per-instance``). On top-r20 with tile-r12 the worst sums were 1.37% on VDD
-(``u_tile2``) and 1.24% on VSS (``u_tile3``), with the top's own drop at 1.15% and 1.60% and the
+within 3% (``make ir-per-instance``). On top-r23 with tile-r13 the worst sums were 1.38% on VDD
+(``u_tile2``) and 1.25% on VSS (``u_tile3``), with the top's own drop at 1.26% and 1.52% and the
 tile's at 0.53% and 0.46% of the supply at the virus's power. ``make handoff`` draws both rails of
-the whole block with each tile's own map in place; it has been run on top-r20 with tile-r12
-(``runs/top-r20.rst``).
+the whole block with each tile's own map in place; it has been run on top-r23 with tile-r13
+(``runs/top-r23.rst``).
 
 Open items
 ==========
 
-Both levels pass ``signoff``, and ``signoff run --release`` on both (runs top-r20 with tile-r12,
-release 1.0: ``SIGNOFF PASS miq_tile`` and ``SIGNOFF PASS miq``, setup +1.79 ps at SS and hold
-+4.22 ps at FF at the top), but the block is not closed: flat timing, the project's own check that
-times the top with its eight tiles in one session, misses functional setup at SS by 15.5 ps at 5 endpoints
-launched in ``u_tile0`` and ``u_tile1``, and fails its limit of 30 ps on the clock slew at the
-tiles' first cells (158.9 ps). The tile's Liberty views are written with an ideal edge at the
-clock pin and have no table over that pin's slew; a parent that integrates the tile must deliver
-its clock with at most 30 ps of slew at the pin, which top-r20 does at four of its eight tiles
-only. Three attempts to buffer the far tile clock pins after the top's tree was built put those
-tiles' clocks 54 to 109 ps late (``signoff/pending``). A fourth, repeater chains to those pins built
-while the tree is balanced (run top-r19), brought the slew at their first cells to 22.0 ps, but the
-top's ECO steps then ended at -29.6 ps of setup at SS. A fifth (run top-r21), the chains with a
-route ECO that times its changes by their extracted wires, missed flat timing at one endpoint by
-9.7 ps while the top's own sign-off failed (-16.8 ps, 3 shorts against the tiles' routing halo), so
-the chains are off in the flow and the delivered top is top-r20's. The pin table is top-r20's. The notes on the views
-name tile-r8, where their corrections were first measured.
+Both levels pass ``signoff``, and ``signoff run --release`` on both (runs top-r23 with tile-r13,
+release 1.1: ``SIGNOFF PASS miq_tile`` and ``SIGNOFF PASS miq``, setup +3.57 ps at SS and hold
++3.75 ps at FF at the top), but the block is not closed: flat timing, the project's own check that
+times the top with its eight tiles in one session, misses functional setup at SS by 13.5 ps (TNS
+-31.9 ps), and fails its limit of 30 ps on the clock slew at the tiles' first cells (133.9 ps).
+The tile's Liberty views are written with an ideal edge at the clock pin and have no table over
+that pin's slew; a parent that integrates the tile must deliver its clock with at most 30 ps of
+slew at the pin, which top-r23 does at four of its eight tiles only. Three attempts to buffer the
+far tile clock pins after the top's tree was built put those tiles' clocks 54 to 109 ps late
+(``signoff/pending``). A fourth, repeater chains to those pins built while the tree is balanced
+(run top-r19), brought the slew at their first cells to 22.0 ps, but the top's ECO steps then
+ended at -29.6 ps of setup at SS. A fifth (run top-r21), the chains with a route ECO that times
+its changes by their extracted wires, missed flat timing at one endpoint by 9.7 ps while the
+top's own sign-off failed (-16.8 ps, 3 shorts against the tiles' routing halo), so the chains are
+off in the flow. The delivered top and the pin table are top-r23's. The notes on the views name
+tile-r8, where their corrections were first measured.
 
 Figures that the runs measure (area, timing, power, drop) are in the README and in
 ``runs/``, each with the run it comes from.

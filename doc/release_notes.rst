@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Tag ``release-1.1``, 2026-12-24. The layouts are those of ``make signoff SIGNOFF_ARGS=--record``
+at commit 9b7fad3: the tile of run tile-r13 (``runs/tile-r13.rst``) and the top of run top-r23
+(``runs/top-r23.rst``). The tagged commit changes, after that run, the record that it wrote
+(``runs/signoff.csv``), the run records, the README, the documents and the open item's figures in
+``signoff/pending``; the RTL, bench, constraints, flow and sign-off configuration and limits are
+those of 9b7fad3.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Register port: a ``CLEAR`` write is held pending until the next loaded transfer carries it,
+  and the core applies ``PRED_EN``, ``DECAY`` and the clear of one transfer at one ``clk_core``
+  edge (``doc/interface.rst``, Register port and Crossing to the core). Two ``CLEAR`` writes in a
+  row now clear the table, and a load accepted at the apply edge sees all three values.
+* The shift mode of both levels times ``scan_en`` at 40% of the period with a 0 ps minimum.
+* The interface and integration notes are corrected on input drive, outputs from flops, resets
+  and the table, ignored writes, ``cfg_rdata`` during a write, the earliest core access, an op
+  held through a core reset, ``flush_sq_index`` and invalid dispatch slots.
+* Both levels were laid out again. The top's ECO steps now keep M2 to M6 out of the gcells of the
+  tiles' halos in their global routes, repeat nets to tile inputs over 310 ps, and move the port
+  registers' clock buffers by threshold voltage towards the mean arrival after routing.
+
+Signed off
+~~~~~~~~~~
+
+``signoff run --release`` passes on both levels, on the databases that the run above signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS miq_tile: 28 passed    (setup +11.50 ps at SS, hold +7.25 ps at FF, 8.83 mW)
+   SIGNOFF PASS miq: 30 passed         (setup +3.57 ps at SS, hold +3.75 ps at FF, 96.3 mW)
+
+Both levels meet the specification's timing at 0.9 GHz at SS and FF in both modes, slew,
+capacitance, port-register skew (top 47.3 ps of 55.6 ps), the drop shares (top 1.52% of 1.8%, tile
+0.53% of 0.6%, each tile instance at most 1.38% of 3% at 1.25 times the virus's power), the DRC
+deck of 258 rules and LVS, with 0 router violations. The own checks pass except flat timing: the
+four-state run, the scan shift of all 71 chains, the SLVT share (22.20% of 225,732 cells), the
+drop per tile instance and the floorplan checks.
+
+Delivered
+~~~~~~~~~
+
+As in release 1.0, ``make handoff`` writes the GDS, LEF abstracts, Liberty views at SS, FF and TT,
+netlists, SPEF and SDC of both levels, each read back by the tool that consumes it, and the drop
+table and maps per rail; ``doc/pin_table.rst`` lists the pins of top-r23. The pin positions
+differ from release 1.0's, since the top was placed again.
+
+Open
+~~~~
+
+Flat timing fails as in release 1.0, for the same cause (``signoff/pending``): functional SS setup
+-13.5 ps (TNS -31.9 ps), and 133.9 ps of clock slew at the tiles' first cells at SS against 30 ps.
+A parent that integrates the tile must deliver its clock with at most 30 ps of slew at the pin.
+
+
 Release 1.0
 -----------
 

@@ -8,34 +8,31 @@ one older store until that store's address resolves. The block is built on ASAP7
 eight identical hardened row tiles (`miq_tile`, 12 rows each) and a top (`miq`) that holds
 allocation, the predictor, event capture, the grant merge and the register port.
 
-<img src="runs/img/top_r22.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
+<img src="runs/img/top_r23.png" width="400" alt="routed top with its eight tiles, metals M2 to M7">
 
-The routed top of run top-r22 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
+The routed top of run top-r23 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
 The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
-**Status: the tile passes `signoff`; the top fails it at run top-r22 on three checks, and flat
-timing is open.** The register port was mended at commit b156a19 (a `CLEAR` write is held pending
-until a transfer carries it, and `PRED_EN`, `DECAY` and `CLEAR` of one transfer act at one
-`clk_core` edge), and the shift mode now times `scan_en` at both levels (commit fde0aa1). Both
-changes needed a new layout. Run tile-r13 (`runs/tile-r13.rst`, from an empty build folder) laid
-the tile out again, and `make signoff SIGNOFF_ARGS=--record` laid out the top (run top-r22,
-`runs/top-r22.rst`, started at commit 5bba081 and finished at commit 62116de, which keeps the top's
-layers in the route ECO's global routes; 6 threads for the tile, 12 for the top, 8 for sign-off).
-`SIGNOFF PASS miq_tile` (27 checks passed, run again at commit 7bacc9d's sources; 116.10 x
-58.05 um, 51.9% of its core, setup +11.50 ps, hold +7.25 ps, `scan_en` timed in shift). `SIGNOFF
-FAIL miq`: 25 checks passed, among them setup (+2.10 ps at SS) and hold (+3.61 ps at FF) in both
-modes, DRC, LVS and the drop, and four failed. The crossings failure came from the configuration,
-whose handshake entries named the functional mode alone; they now name the shift mode too, and
-`signoff run --only crossings` on top-r22's databases passes. Three stand open in
-`signoff/pending`: the slew at `u_tile6/ev_sta_index[7]` (358.6 ps at SS against 320), the skew
-at the port registers (62.7 ps against 55.6), and two M6 shorts against the tiles' routing halo.
-The own checks on top-r22 pass except flat timing: the four-state run, the scan shift of the tile and of the top (71 chains), the SLVT share (22.19% of 225,770 cells), the drop per tile instance and the floorplan checks. Flat timing gives functional SS setup -13.5 ps (TNS -31.9 ps, hold +19.2 ps), functional FF +325.5 ps and hold +3.3 ps, shift +4.99 ns and +19.2 ps at SS, and a clock slew of 133.9 ps at the tiles' first cells against 30 ps.
+**Status: both levels pass `signoff` (release 1.1); flat timing, an own check, is open.** The
+figures come from `make signoff SIGNOFF_ARGS=--record` at commit 9b7fad3 (run top-r23,
+`runs/top-r23.rst`, over tile-r13's layout and top-r22's routed top; 6 threads for the tile, 12
+for the top, 8 for sign-off). It carries the register port mended at commit b156a19 (a `CLEAR`
+write is held pending until a transfer carries it, and `PRED_EN`, `DECAY` and `CLEAR` of one
+transfer act at one `clk_core` edge) and `scan_en` timed in the shift mode (commit fde0aa1), and
+three mends in the top's ECO steps: the route ECOs' global routes keep M2 to M6 out of the gcells
+of the tiles' halos, the port repeater ECO repeats nets to tile inputs over 310 ps, and the route
+ECO first moves the port registers' clock buffers by threshold voltage towards the mean arrival.
+`SIGNOFF PASS miq_tile` (27 checks; 116.10 x 58.05 um, 51.9% of its core, setup +11.50 ps,
+hold +7.25 ps). `SIGNOFF PASS miq` (29 checks; setup +3.57 ps at SS and hold +3.75 ps at FF in
+both modes, worst data slew 308.8 ps, port-register skew 47.3 ps, 0 router violations, DRC, LVS
+and the drop). `signoff run --release` passes on both levels. The own checks pass except flat
+timing: the four-state run, the scan shift of the tile and of the top (71 chains), the SLVT share
+(22.20% of 225,732 cells), the drop per tile instance and the floorplan checks. Flat timing gives
+functional SS setup -13.5 ps (TNS -31.9 ps, hold +19.3 ps), functional FF +323.2 ps and hold
++3.3 ps, shift +4.99 ns and +19.3 ps at SS, and a clock slew of 133.9 ps at the tiles' first cells
+against 30 ps.
 
-Release 1.0 (`doc/release_notes.rst`, runs tile-r12 and top-r20, both levels signed off) is the
-last signed-off state; it predates the mended register port, so it has the two faults that
-b156a19 removes and does not time `scan_en` in shift.
-
-Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts (top-r22:
+Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts (top-r23:
 functional SS -13.5 ps, clock slew at the tiles' first cells 133.9 ps against 30 ps). The tree drives the clock pins of
 `u_tile0`, `u_tile1`, `u_tile6` and `u_tile7`, which face away from the center band, over about
 140 um of wire, and the tile's Liberty view, written with an ideal clock edge, does not carry what
@@ -46,16 +43,21 @@ top-r21): the slew fell to 22.0 ps and flat timing to -9.7 ps at one endpoint, b
 sign-off then failed, so the chains are off in the flow (`CLOCK_FAR_PINS = 0`). The miss stands
 in `signoff/pending` with its figures and cause.
 
+Release 1.1 (`doc/release_notes.rst`, runs tile-r13 and top-r23) is this state. Release 1.0 (runs
+tile-r12 and top-r20) predates the mended register port.
+
 Weaknesses found and not mended: the register port's transfer loop has two steady rhythms. It
 repeats every 6 `clk_cfg` cycles, but a core reset that lands mid-handshake can leave it loading a
 transfer every 2 cycles, with the `clk_cfg` side taking the previous transfer's acknowledge from
 its synchronizer for the current one. At the specified clocks the core still takes each transfer
 within 3.3 ns of its request, so the values and `SYNCED` stay right, but that rests on the clock
 ratio. One mutant survives the bench: the core capturing the transfer fields at every edge but the
-take edge, which the pins can't tell apart, since the fields are stable across both edges.
+take edge, which the pins can't tell apart, since the fields are stable across both edges. Three
+crossings into the tiles (the worst 308.8 ps at `u_tile2/req_in[79]`) run over the tiles with no
+row near their middle, so no repeater can split them; they pass the 320 ps limit.
 
-`ENTRIES` is 96, the low end of its range: the block places 225,770 cells at top-r22 (8 x 24,329
-in the tiles, 31,138 in the top) against the estimate of about 206,000.
+`ENTRIES` is 96, the low end of its range: the block places 225,732 cells at top-r23 (8 x 24,329
+in the tiles, 31,100 in the top) against the estimate of about 206,000.
 
 RTL freeze is declared at commit d9d3835 (the RTL and testbench as of that commit). Later RTL
 changes need a reason from a report, a review or a failing test; b156a19 is one, for the register
@@ -67,28 +69,28 @@ port's rules in `doc/interface.rst` that the bench's `cfg_clear` and `cfg_transf
 |---|---|---|---|
 | `clk_core` setup at SS (0.63 V, 100 C), tile | 1.111 ns, 30 ps uncertainty, 5% OCV | +11.50 ps | tile-r13 with both ECOs, signoff |
 | `clk_core` hold at FF, tile | 8 ps uncertainty | +7.25 ps | tile-r13 with both ECOs, signoff |
-| `clk_core` setup at SS, top | as above | +2.10 ps (shift: +4.99 ns) | top-r22 after its ECOs, signoff |
-| `clk_core` hold at FF, top | as above | +3.61 ps (shift: +3.61 ps, `scan_en` included) | top-r22 after its ECOs, signoff |
-| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -13.5 ps (TNS -31.9 ps), hold +19.2 ps; func FF: setup +325.5 ps, hold +3.3 ps; shift: +4.99 ns and +19.2 ps at SS, +5.36 ns and +3.3 ps at FF; tile clock slew 133.9 ps at SS, 131.1 ps at FF (**open**, missed by five attempts; top-r21's chains: flat func SS -9.7 ps at one endpoint, tile clock slew 22.0 ps, top sign-off -16.8 ps and 3 halo shorts) | top-r22 and tile-r13, `make flat-timing` |
+| `clk_core` setup at SS, top | as above | +3.57 ps (shift: +4.99 ns) | top-r23 after its ECOs, signoff |
+| `clk_core` hold at FF, top | as above | +3.75 ps (shift: +3.75 ps, `scan_en` included) | top-r23 after its ECOs, signoff |
+| flat timing, both levels | as above, and at most 30 ps of clock slew at the tiles' first cells | func SS: setup -13.5 ps (TNS -31.9 ps), hold +19.3 ps; func FF: setup +323.2 ps, hold +3.3 ps; shift: +4.99 ns and +19.3 ps at SS, +5.36 ns and +3.3 ps at FF; tile clock slew 133.9 ps at SS, 131.1 ps at FF (**open**, missed by five attempts; top-r21's chains: flat func SS -9.7 ps at one endpoint, tile clock slew 22.0 ps, top sign-off -16.8 ps and 3 halo shorts) | top-r23 and tile-r13, `make flat-timing` |
 | sustained throughput | 3 issues per cycle | 3.000 | bench `test=workload` |
 | latency, dispatch and resolution to issue | 5 cycles each | held by the bench's assertions in every run | bench |
 | power virus | 3 grants, 6 matching wakeups, column clears of resolving stores and predictor training every cycle | every cycle of an 8,000-cycle window: 3 grants, 6 wakeups of held tags, 2 resolutions with one edge-clearing column, 1 violation | bench `test=virus` |
 | tile outline and utilization | 2:1 at 52% | 116.10 x 58.05 um, 51.9% (3,373.2 um2 of cells in a core of 6,552.7) | tile-r13 with both ECOs, signoff |
-| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r20, `make top-final-check` |
-| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r12, top-r20, signoff routing and wire lengths |
-| SLVT share | at most 32% of cells | 24.07% of the tile, 22.19% of the whole block (225,770 cells) | tile-r13 and top-r22 after their ECOs, `make vt-share` |
-| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.37% VDD (`u_tile2`), 1.24% VSS (`u_tile3`) | top-r20 and tile-r12, `make ir-per-instance` |
-| top's own IR drop at virus power | 1.8% (the top's share) | 1.25% VDD, 1.52% VSS | top-r22 after its ECOs, signoff ir |
-| tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r12 with both ECOs, signoff ir (virus window); tile-r13 passes it |
-| scan chains | at most 450 flops | tile 8 x 342; top 5 x 383, 1 x 380 and 1 x 59; shift simulation passes on all 71 (24,242 flops) | tile-r12 and top-r20 after their ECOs, `make scan-sim-tile scan-sim-top` |
-| cells | about 206,000 placed in all | 225,770 (8 x 24,329 in the tiles, 31,138 in the top) | tile-r13, top-r22, signoff placement |
-| virus power at FF | reported | tile 8.78 mW, block 95.6 mW with the tiles (signoff, virus window); block 94.3 mW, of which 23.9 mW the top's own logic and 8.81 mW a tile (workload 90.1 mW) | tile-r12 and top-r20 signoff; top-r20 and tile-r12, `make power-table` |
+| channels between tiles | at most 12 um | 11.92 um between columns, 4 um between rows | top-r23, `make top-final-check` |
+| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 | tile-r13, top-r23, signoff routing and wire lengths |
+| SLVT share | at most 32% of cells | 24.07% of the tile, 22.20% of the whole block (225,732 cells) | tile-r13 and top-r23 after their ECOs, `make vt-share` |
+| IR drop at 1.25 x virus power, per rail and tile instance | 3% | worst 1.38% VDD (`u_tile2`), 1.25% VSS (`u_tile3`) | top-r23 and tile-r13, `make ir-per-instance` |
+| top's own IR drop at virus power | 1.8% (the top's share) | 1.26% VDD, 1.52% VSS | top-r23 after its ECOs, signoff ir |
+| tile IR drop at virus power | 0.6% (the tile's share) | 0.53% on the worse rail | tile-r13 with both ECOs, signoff ir (virus window) |
+| scan chains | at most 450 flops | tile 8 x 342; top 5 x 386, 1 x 382 and 1 x 57; shift simulation passes on all 71 (24,257 flops) | tile-r13 and top-r23 after their ECOs, `make scan-sim-tile scan-sim-top` |
+| cells | about 206,000 placed in all | 225,732 (8 x 24,329 in the tiles, 31,100 in the top) | tile-r13, top-r23, signoff placement |
+| virus power at FF | reported | tile 8.83 mW, block 96.3 mW with the tiles (signoff, virus window); block 94.7 mW, of which 24.1 mW the top's own logic and 8.82 mW a tile (workload 90.6 mW) | tile-r13 and top-r23 signoff; top-r23 and tile-r13, `make power-table` |
 | DRC and LVS, tile | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | tile-r13 with both ECOs, signoff |
-| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 33.6 ps, 22.3 ps | tile-r12 with both ECOs, signoff |
-| data slew, tile | 320 ps | worst 267.9 ps at SS, 226.7 ps at FF | tile-r12 with both ECOs, signoff electrical |
-| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 24.6 ps; 62.7 ps at SS (**open**; 54.6 ps at TT, 50.5 ps at FF) | top-r22 after its ECOs, signoff clocks |
-| data slew, top | 320 ps | 358.6 ps at SS at `u_tile6/ev_sta_index[7]`, the only pin over (**open**) | top-r22 after its ECOs, signoff electrical |
-| DRC and LVS, top | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes; routing: 2 M6 shorts against the tiles' halo (**open**) | top-r22 after its ECOs, signoff |
+| clock slew and port-register skew, tile | 60 ps at TT, 55.6 ps | 33.6 ps, 22.3 ps | tile-r13 with both ECOs, signoff |
+| data slew, tile | 320 ps | worst 267.9 ps at SS, 226.7 ps at FF | tile-r13 with both ECOs, signoff electrical |
+| clock slew and port-register skew, top | 60 ps at TT, 55.6 ps | 24.6 ps; 47.3 ps at SS (45.1 ps at TT, 44.9 ps at FF) | top-r23 after its ECOs, signoff clocks |
+| data slew, top | 320 ps | worst 308.8 ps at SS (`u_tile2/req_in[79]`), 305.9 ps at FF | top-r23 after its ECOs, signoff electrical |
+| DRC and LVS, top | no class beyond a stock block's | DRC deck (258 rules) passes, LVS passes, 0 router violations | top-r23 after its ECOs, signoff |
 
 ## Building
 
@@ -128,16 +130,12 @@ them, `doc/floorplan.rst` and `doc/timing_budgets.rst` derive the floorplan, gri
 checks, and `doc/integration.rst` is for the chip team. `runs/index.rst` lists every run that
 decided something. Open items are in `signoff/pending`.
 
-The figures above come from the runs named in the table, whose records are in `runs/`. Those of
-tile-r13 and top-r22 come from the `make signoff SIGNOFF_ARGS=--record` described above: its
-`signoff run` on both levels (the tile's rows of `runs/signoff.csv` are tile-r13's; the top's
-failed run wrote no row that stands, so the top's rows are still top-r20's) and its own checks.
-The rows still naming top-r20 and tile-r12 (the drop per tile instance, the channels, the scan
-chains, the power table, the tile's slew and skew) come from release 1.0's run, at
-commit 2584525, with its power table, hand-off views, drop maps and pin table; `make handoff`,
-`make power-table`, `make pin-table` and `signoff run --release` have not been run on top-r22.
-The flow at HEAD is top-r22's, with the crossings entries mended after it (only `signoff run` reads
-them). Runs top-r18, top-r19 and top-r21 are recorded in `runs/`; none of their figures stand
+The figures above come from the runs named in the table, whose records are in `runs/`:
+tile-r13's layout and run top-r23, the `make signoff SIGNOFF_ARGS=--record` at commit 9b7fad3
+described above, with its `signoff run` on both levels (the rows of `runs/signoff.csv`), its own
+checks, and, on the same databases, `make handoff` with the drop per tile instance and the drop
+maps, `make power-table`, `make pin-table` and `signoff run --release` on both levels. The flow
+at HEAD is top-r23's. Runs top-r18 to top-r22 are recorded in `runs/`; none of their figures stand
 above. The route ECO's options of the trials on top-r19's databases and of run top-r21
 (`ROUTE_ECO_SPEF_ROUNDS`, the hold uncertainty at the tiles' clock pins) stay off in the flow
 (`TOP_ROUTE_ECO_TRIAL_ARGS` in `mk/top_route_eco.mk`).
