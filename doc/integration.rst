@@ -94,9 +94,8 @@ since the top reads the tile's abstracts.
        sign-off judges at the tile; at the top, the port registers' clock buffers are first
        moved by threshold voltage towards the mean arrival (``flow/lib/clock_vt_balance.tcl``)
    * - ``make top-port-eco``
-     - at the top, a repeater halfway along each output port net and each net to a tile input
-       whose slew at SS is over 288 ps (90% of the limit), and those nets routed again
-       (``peco``)
+     - at the top, a repeater on each output port net over 288 ps (90% of the limit) and each
+       net to a tile input over 310 ps, slews at SS, and those nets routed again (``peco``)
    * - ``make top-final-eco``
      - at the top, a last threshold-voltage ECO against sign-off's extraction of ``peco``
        (``veco``), which sign-off judges
@@ -153,8 +152,8 @@ latency.
 
 The tiles' registers are brought to the same mean by a buffer in front of each tile's clock pin
 where the tree reaches it early (``flow/miq/clock_balance.tcl``). After routing, the route ECO
-moves clock buffers above port registers that sit more than 40 ps from the mean one threshold
-voltage towards it, against the extracted wires (``flow/lib/clock_vt_balance.tcl``).
+moves clock buffers above port registers that sit more than 40 ps after or 45 ps before the mean
+one threshold voltage towards it, against the extracted wires (``flow/lib/clock_vt_balance.tcl``).
 
 ``rst_core_n`` and ``rst_cfg_n`` enter on the west edge and may be asserted and released
 at any time, with no relation to either clock. The block synchronizes both edges inside.

@@ -1,10 +1,10 @@
 # Port repeater ECO on the top after its route ECO, in the variant 'peco': a repeater on each
-# output port net whose slew at the slow corner is over PORT_REPEATER_SLEW, and each net to a tile
-# input over PORT_REPEATER_TILE_SLEW, set halfway from its driver to the pin
-# (flow/lib/port_repeaters.tcl); then the route ECO (flow/lib/route_eco.tcl) routes those nets
-# again, with every other wire standing. Its timing repair runs with no setup margin: with the route ECO's 3 ps, the first run of this step resized
-# two cells on paths at +1.80 ps (the merge's _26780_ and place14581 on the path into
-# u_alloc.ready_q), and their rerouted nets left setup at -1.25 ps.
+# output port net whose slew at the slow corner is over PORT_REPEATER_SLEW, set halfway from its
+# driver to the pin, and on each net to a tile input over PORT_REPEATER_TILE_SLEW, set at the point
+# of its routed wire in the rows nearest halfway (flow/lib/port_repeaters.tcl); then the route ECO
+# (flow/lib/route_eco.tcl) routes those nets again, with every other wire standing. Its timing
+# repair runs with no setup margin, since a cell resized on a path with a few ps to spare can lose
+# them once its nets are routed again.
 
 TOP_PORT_ECO_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/peco
 # 90% of the SDC's limit of 320 ps

@@ -1,11 +1,9 @@
-# Repeaters on the top's output port nets and nets to tile inputs whose slew is over
-# PORT_REPEATER_SLEW (ps) at the slow corner, set halfway from the driver to the pin, for the
-# route ECO to route
-# (mk/port_eco.mk). Port buffering sets input buffers at their pins, and the planned repeaters
-# cover the crossings between bands; an output pin far from its driver had neither. On top-r14,
-# scan_out[63] (u_tile7's scan_out[7], taken to the west edge at (0, 24.96) um) was driven by one
-# BUFx3 in the channel at (145.2, 34.0) um over 111.9 ps of wire, and read 348.2 ps at SS
-# against the limit of 320.
+# Repeaters at the slow corner on the top's output port nets whose slew is over PORT_REPEATER_SLEW
+# (ps), set halfway from the driver to the pin, and on nets to tile inputs whose slew is over
+# PORT_REPEATER_TILE_SLEW (ps), set at the point of the routed wire in the rows nearest halfway,
+# for the route ECO to route (mk/port_eco.mk). Port buffering sets input buffers at their pins,
+# and the planned repeaters cover the crossings between bands; an output pin far from its driver
+# has neither.
 #
 # In: RESULTS_DIR holds the routed 6_final.odb, its eco_input.sdc and its 6_final.spef.
 # Out: 6_final.odb with the repeaters placed and the fillers taken out, and

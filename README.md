@@ -110,7 +110,7 @@ the project's sign-off tool, on the path. The tile's flow runs at 6 threads and 
 | `make tile-eco`, `make top-eco` | the threshold-voltage ECO of the routed tile or top against signoff's parasitics, to GDS in the variant `eco` |
 | `make tile-route-eco`, `make top-route-eco` | the resize-and-reroute ECO after the threshold-voltage one: repair against signoff's parasitics, then only the changed nets and those in the router's last violations are routed again, to GDS in the variant `reco`; at the top it first moves the port registers' clock buffers by threshold voltage towards the mean arrival, and its global routes keep M2 to M6 out of the gcells of the tiles' halos |
 | `make top-route-eco-grt` | the top's route ECO up to the global route of its changed nets, with each long net's share of M5 and above before and in its new guides, in a variant of its own; the settings tried with it are in `TOP_ROUTE_ECO_TRIAL_ARGS` (`mk/top_route_eco.mk`), empty in the flow |
-| `make top-port-eco` | at the top, after the resize-and-reroute ECO: a repeater halfway along each output port net and each net to a tile input over 90% of the slew limit, those nets routed again, to GDS in the variant `peco`; the nets of the route ECO's last router violations are routed again there, with a keep-out along a tile's halo where a wire stood too close to it |
+| `make top-port-eco` | at the top, after the resize-and-reroute ECO: a repeater on each output port net over 288 ps (90% of the limit) and each net to a tile input over 310 ps, those nets routed again, to GDS in the variant `peco`; the nets of the route ECO's last router violations are routed again there, with a keep-out along a tile's halo where a wire stood too close to it |
 | `make top-final-eco` | at the top, after the port repeater ECO: a last threshold-voltage ECO against sign-off's extraction of `peco`, to GDS in the variant `veco`, which sign-off judges |
 | `make pin-table` | the top's signal pins by port, edge and layer from its final DEF, into `doc/pin_table.rst` |
 | `make power-table` | power at FF of the tile, the top's own logic and the block, on the virus and the workload, from gate-level activity |
