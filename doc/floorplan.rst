@@ -14,17 +14,17 @@ band and a tile is short except the buses that run over the tiles on M7.
     | north band: capture, allocation, predictor, cfg     | viol_* (E), cfg_* (W)
     +-------------------------+-+-------------------------+ 306
     | T0  MX, pins up         | | T1  MX, pins up         |
-    +-------------------------+ +-------------------------+ 245.52
+    +-------------------------+ +-------------------------+ 247.95
     |          4 um channel, no pins                      |
-    +-------------------------+ +-------------------------+ 241.52
+    +-------------------------+ +-------------------------+ 243.95
     | T2  R0, pins down       | | T3  R0, pins down       |
-    +-------------------------+ +-------------------------+ 181.04
+    +-------------------------+ +-------------------------+ 185.90
     | center band: events, pick crossing, [keep-out]      | wake_*, sta_* (E), flush_* (W)
-    +-------------------------+ +-------------------------+ 146.96
+    +-------------------------+ +-------------------------+ 142.10
     | T4  MX, pins up         | | T5  MX, pins up         |
-    +-------------------------+ +-------------------------+ 86.48
+    +-------------------------+ +-------------------------+ 84.05
     |          4 um channel, no pins                      |
-    +-------------------------+ +-------------------------+ 82.48
+    +-------------------------+ +-------------------------+ 80.05
     | T6  R0, pins down       | | T7  R0, pins down       |
     +-------------------------+-+-------------------------+ 22
     | south band: grant merge, issue registers            |
@@ -52,7 +52,7 @@ bumps to every edge. The tile outline comes from the tile's own flow and is 116.
   in a band, and the north band carries most of them, since the row writes and the grants of T0
   and T1 cross there. In run top-r4, with 18 um bands, the global router's overflow lay at that
   crossing.
-* Rows stop 3.3 um beside a tile. The channel between the columns keeps 5.35 um of rows for the
+* Rows stop 3.3 um beside a tile. The channel between the columns keeps 5.24 um of rows for the
   repeaters of the buses that run north and south; without them the pick crossing lost another
   400 ps at placement.
 * The center band takes what is left: 336 - 30 - 22 - 4 x 58.05 - 2 x 4 = 43.80 um, from
@@ -127,18 +127,18 @@ on the east and west edges.
      - north band, y 306 to 336
    * - ``wake_*``, ``sta_*``
      - east
-     - center band, y 146.96 to 181.04
+     - center band, y 142.10 to 185.90
    * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - west
      - north band, y 306 to 336
    * - ``flush_*``, ``clk_core``, ``rst_core_n``
      - west
-     - center band, y 146.96 to 181.04
+     - center band, y 142.10 to 185.90
    * - ``scan_*``
      - west
-     - between the south and center bands, y 22 to 146.96
+     - between the south and center bands, y 22 to 142.10
 
-Signals route on M1 to M7. The tiles use M1 to M6 and block them, so every bus that crosses a
+Signals are routed on M2 to M7. The tiles use M1 to M6 and block them, so every bus that crosses a
 tile runs vertically on M7 and turns only in a band or a channel. M8 and M9 carry power only.
 
 The global router sees M7 over a tile as a lone layer, obstructed below and, while M7 ends the
@@ -322,9 +322,9 @@ tile instance. At the virus's own power that is 2.4%, and the levels share it: 0
 tile, from its M6 pins to its cells, and 1.8% in the top, from the bumps to the tile pins. At the
 fast corner's 0.77 V the top's share is 13.9 mV.
 
-Until the virus runs on the final netlist, the grid was sized with OpenROAD's drop analysis on the
-floorplan, fed at the feed points above, with every tile drawing an assumed 25 mW and the top's
-own cells none. These are estimates, not sign-off figures.
+The grid was sized with OpenROAD's drop analysis on the floorplan, fed at the feed points above,
+with every tile drawing an assumed 25 mW and the top's own cells none. These are estimates, not
+sign-off figures.
 
 .. list-table:: Estimated drop in the top, 25 mW per tile
    :header-rows: 1
@@ -342,9 +342,7 @@ own cells none. These are estimates, not sign-off figures.
 At this drop the top's share is spent at about 38 mW per tile, before the top's own cells draw
 any current.
 
-The rails of the bands are not sized yet. The same analysis on the placed top, with its own
-cells drawing 13.5 mW in all, puts the median cell of the north band 82 mV down and the worst
-cell near 300 mV, and the tile's own grid of the same pattern (0.018 um rails, M5 and M6 stripes
-every 5.4 um) drops 27% at 25 mW. Each rail reaches M5 through a stack of single V2 to V4 cuts
-of about 46 ohm, and these numbers are far above what that alone explains, so the cause is still
-open. The bands' grid must be settled with sign-off's drop analysis before the grid is frozen.
+Sign-off's drop analysis of the routed levels at the virus's power (run top-r23 with tile-r13)
+gives the top's own worst drop as 1.26% on VDD and 1.52% on VSS, and the tile's as 0.53% and
+0.46%. At each tile instance the sum, scaled to 1.25 times the virus's power, is at most 1.38% on
+VDD (``u_tile2``) and 1.25% on VSS (``u_tile3``) (``make ir-per-instance``).

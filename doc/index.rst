@@ -9,8 +9,11 @@ eight hardened row tiles and a top.
 
    spec
    interface
+   floorplan
+   timing_budgets
    design_review
    integration
+   pin_table
    ordering_model
    own_checks
    release_notes

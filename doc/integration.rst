@@ -5,8 +5,8 @@ Integration notes
 The scheduler is handed to chip integration as one hard block, ``miq``, placed once in
 each core. It contains the eight ``miq_tile`` instances, which are hardened on their own
 and placed by the top's floorplan, so the tile's views are delivered too. The ports,
-registers and cycle behaviour are in the interface document, and the floorplan and
-budgets in the specification.
+registers and cycle behaviour are in the interface document, and the floorplan and the
+timing budgets in documents of their own.
 
 Views
 =====
@@ -35,10 +35,11 @@ the routed databases, and they are not committed.
      - Verilog after scan stitching and the last ECO
    * - SPEF
      - ``miq``, ``miq_tile``
-     - one set, since the kit has one RC set
+     - one file per corner (SS, FF, TT), from sign-off's extraction
    * - SDC
      - ``miq``, ``miq_tile``
-     - one per mode (``func``, ``shift``), arranged by clock and interface
+     - the top's in one file per mode (``func``, ``shift``), the tile's in one file whose
+       mode ``SIGNOFF_MODE`` selects, arranged by clock and interface
 
 Liberty is written from an SDC without a driving cell on the clock, so that the clock
 arrival in the model is the block's own insertion delay, and one corner a session. The tile's
@@ -64,8 +65,8 @@ both corners and is the reference for every path that crosses a tile's pins.
 Building
 ========
 
-Every level is built from a clean checkout with make. Each target builds the tile first,
-since the top reads the tile's abstracts.
+Every level is built from a clean checkout with make. The top's targets read the tile's views,
+so the tile must be built first, and ``make signoff`` builds the levels in that order.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +78,8 @@ since the top reads the tile's abstracts.
      - netlists of each level, with the clock gates and reset synchronizers in place
    * - ``make tile-place``, ``make top-place``
      - floorplan, pins, power grid and placement, with the scan flops swapped in and stitched
+       (the tile's target stops after global placement, and its resizing and detailed
+       placement run with its clock tree)
    * - ``make tile-cts``, ``make top-cts``
      - clock trees with the budgets read again against them, and timing repair; at the
        top, leaves whose registers on port paths switch far from the mean move to another

@@ -225,27 +225,27 @@ output sees 5 fF.
    * - ``scan_en``
      - 1
      - in
-     - static in each mode
-     - any
-     - held by case analysis
+     - both
+     - west
+     - held at 0 in ``func``, 4 ns in (40%) in ``shift``
    * - ``scan_mode``
      - 1
      - in
-     - static in each mode
-     - any
-     - held by case analysis
+     - static
+     - west
+     - held at 0 in ``func`` and at 1 in ``shift``
    * - ``scan_in``
      - 71
      - in
-     - both (mode ``shift``)
-     - any
-     - shift mode only
+     - ``clk_core``, the last chain ``clk_cfg``
+     - west
+     - 222 ps in (the last chain 2 ns) in ``func``, 4 ns in in ``shift``
    * - ``scan_out``
      - 71
      - out
-     - both (mode ``shift``)
-     - any
-     - shift mode only
+     - ``clk_core``, the last chain ``clk_cfg``
+     - west
+     - 222 ps out (the last chain 2 ns) in ``func``, 4 ns out in ``shift``
 
 The payload is opaque except for two fields, which the scheduler reads.
 
@@ -736,67 +736,67 @@ same table as described there. There are 921 pins in all at ``ENTRIES`` = 96.
      - 1
      - in
      - registered core reset, synchronous, active low
-     - in by 30%
+     - in by 40%
    * - ``tile_id``
      - 3
      - in
      - tile number, tied at the top
-     - constant
+     - constant, in by 1%
    * - ``wr_valid``
      - 4
      - in
      - row write per slot, from the north band's bundle flops
-     - in by 30%
+     - in by 35%
    * - ``wr_entry``
      - 4 x 7
      - in
      - global entry of the slot
-     - in by 30%
+     - in by 35%
    * - ``wr_payload``
      - 4 x 48
      - in
      - payload
-     - in by 30%
+     - in by 35%
    * - ``wr_tag``
      - 4 x 10
      - in
      - base tag
-     - in by 30%
+     - in by 35%
    * - ``wr_tag_ready``
      - 4
      - in
      - base ready as decided in the north band
-     - in by 30%
+     - in by 35%
    * - ``wr_port``
      - 4 x 2
      - in
      - port
-     - in by 30%
+     - in by 35%
    * - ``wr_dep_valid``
      - 4
      - in
      - the op has a dependence edge
-     - in by 30%
+     - in by 35%
    * - ``wr_dep_index``
      - 4 x 6
      - in
      - store-queue index of the edge
-     - in by 30%
+     - in by 35%
    * - ``ev_wake_valid``, ``ev_wake_tag``
      - 6, 6 x 10
      - in
      - wakeups from the center band's capture flops
-     - in by 30%
+     - in by 40%
    * - ``ev_sta_valid``, ``ev_sta_index``
      - 2, 2 x 6
      - in
      - store-address events, captured
-     - in by 30%
+     - in by 40%
    * - ``ev_flush_valid``, ``ev_flush_rob_id``
      - 1, 10
      - in
      - flush, captured
-     - in by 30%
+     - in by 40%
    * - ``req_out``
      - 3 x 12
      - out
@@ -831,16 +831,16 @@ same table as described there. There are 921 pins in all at ``ENTRIES`` = 96.
      - 1
      - in
      - scan enable, also the test enable of the clock gates
-     - shift mode
+     - held at 0 in ``func``, in by 40% in ``shift``
    * - ``scan_in``, ``scan_out``
      - 8, 8
      - in, out
      - the tile's eight chains
-     - shift mode
+     - in by 40%, out by 60%
 
-Percentages are of the 1.111 ns period. "In by 30%" means the signal arrives at the pin
-by 333 ps, "out by 20%" that it leaves the pin by 222 ps, and "needed by 55%" that the
-tile needs ``req_in`` by 611 ps.
+Percentages are of the mode's period (1.111 ns in ``func``, 10 ns in ``shift``). "In by 35%"
+means the signal arrives at the pin by 389 ps in ``func``, "out by 20%" that it leaves the pin
+by 222 ps, and "needed by 55%" that the tile needs ``req_in`` by 611 ps.
 
 The tile has no input registers. At each edge it writes the rows named by ``wr_entry``
 in its own range (``tile_id*ROWS`` to ``tile_id*ROWS + ROWS - 1``) and applies the

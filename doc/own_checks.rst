@@ -4,7 +4,8 @@ Own checks
 
 The signoff command judges function, timing, layout and power of each level, but it
 does not shift the scan chains, run a four-state simulation, time the top flat with its
-tiles, or count threshold flavours. These five make targets cover that. Each one exits
+tiles, count threshold flavours, take the drop at each tile instance, or hold the routed
+levels to the floorplan. ``make own-checks`` runs the eight targets below. Each one exits
 non-zero when its figure misses, and also when it can't run: a missing database, SPEF or
 cell model, a report that is not understood or a time-out is a failure, never a skip.
 Everything is built under ``build/checks/``.
@@ -31,6 +32,17 @@ Everything is built under ``build/checks/``.
    * - ``vt-share``
      - the final databases of both levels
      - SLVT cells are at most 32% of the cells, for the tile and for the whole block
+   * - ``ir-per-instance``
+     - sign-off's voltage maps of both levels
+     - the drop at each tile instance, scaled to 1.25 times the virus's power, is at most 3%
+   * - ``tile-final-check``
+     - the tile's final database and ``flow/miq_tile/config.mk``
+     - outline, utilization, pin edge and layers, supply pins, routing layers and scan chains
+       meet the floorplan and scan targets
+   * - ``top-final-check``
+     - the top's final database, its settings, bumps and feed points
+     - tile slots, orientations and channels, the keep-out, pin sides and layers meet the
+       floorplan targets
 
 Four-state simulation
 =====================
@@ -230,8 +242,8 @@ Hand-off read-back
 
 ``make handoff`` reads every view it delivers back with the tool that consumes it.
 ``scripts/check_gds.py`` opens the top's GDS in KLayout and fails unless it holds exactly eight
-tile instances at the floorplan's positions, a tile cell equal to the tile's own GDS, no empty
-cell and no layer that the level must not use. ``flow/lib/read_handoff.tcl`` reads each LEF with
+tile instances (their placements are printed, not compared), a tile cell equal to the tile's own
+GDS, no empty cell and no layer that the level must not use. ``flow/lib/read_handoff.tcl`` reads each LEF with
 its three Liberty views in OpenROAD around one instance and fails on a pin missing from a view or
 of another direction, and reads each netlist with its SPEF and SDC, one mode and corner a session,
 failing on a driver without parasitics or a constraint that matches nothing. ``make handoff-judged``

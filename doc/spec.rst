@@ -329,8 +329,8 @@ alone returns the registers to their defaults and holds ``cfg_ack`` low. The cor
 running on the values it holds until the defaults reach it after the reset ends.
 The interface document gives the cycles.
 
-Scan uses ``SDFH`` flops with synchronous resets, swapped in and stitched by the flow
-after placement. Chains hold at most 450 flops and never mix clock domains. Each tile has
+Scan uses ``SDFH`` flops with synchronous resets, swapped in by the flow after the
+floorplan and stitched by location after global placement. Chains hold at most 450 flops and never mix clock domains. Each tile has
 ``TILE_CHAINS`` = 8 chains (2,736 flops, 342 a chain), and the top has
 ``TOP_CORE_CHAINS`` on ``clk_core`` and one on ``clk_cfg``. The scan ports are declared
 in the RTL with ``scan_out`` tied to 0 until the flow stitches them. Clock gates are
@@ -377,37 +377,35 @@ the clocks and the resets on the west.
      - y (um)
    * - south band
      - 0 to 288
-     - 0 to 18
+     - 0 to 22
    * - T6 (west), T7 (east)
-     - 12 to 138, 150 to 276
-     - 18 to 81
+     - 21.888 to 137.988, 149.904 to 266.004
+     - 22 to 80.05
    * - T4, T5
      - same columns
-     - 85 to 148
+     - 84.05 to 142.10
    * - center band
      - 0 to 288
-     - 148 to 188
+     - 142.10 to 185.90
    * - keep-out
      - 65 to 79
      - 161 to 175
    * - T2, T3
      - same columns
-     - 188 to 251
+     - 185.90 to 243.95
    * - T0, T1
      - same columns
-     - 255 to 318
+     - 247.95 to 306
    * - north band
      - 0 to 288
-     - 318 to 336
+     - 306 to 336
 
 Tile outline
 ------------
 
-A tile is a 2:1 rectangle at 52% utilization in its routed state. Scan flops, the clock
-tree, repair and hold buffers add about 15% to the synthesized area, so the
-outline is sized as the synthesized area times 1.15, divided by 0.52. An expected 3,550 um2 gives
-7,851 um2, so the short side is sqrt(7,851 / 2) = 62.7 um, and the plan takes 126 x 63 um. The
-outline is derived again from the routed tile at RTL freeze.
+A tile is a 2:1 rectangle whose core holds the routed tile's cells at 52% of its area. At
+``ENTRIES`` = 96 the routed tile holds about 3,411 um2 of cells, so the core needs 6,560 um2.
+With 0.54 um from the core to every edge, the outline is 116.10 x 58.05 um.
 
 The tile has 921 pins at ``ENTRIES`` = 96, counted from the port list of ``miq_tile``.
 
@@ -434,34 +432,34 @@ The tile has 921 pins at ``ENTRIES`` = 96, counted from the port list of ``miq_t
    * - total
      - 921
 
-The 126 um pin edge has 3,500 M3 tracks at 36 nm and 2,625 M5 tracks at 48 nm, so the
-pins take about 15% of them. Over each column the top's vertical buses (about 900
-wires) share 1,968 M7 tracks at 64 nm with the M7 power straps.
+The 116.10 um pin edge has 3,225 M3 tracks at 36 nm and 2,418 M5 tracks at 48 nm, so the
+pins take about 16% of them. Over each column the top's vertical buses (about 900
+wires) share 1,814 M7 tracks at 64 nm with the M7 power straps.
 
 Die and bumps
 -------------
 
 VDD and VSS bumps form a checkerboard at 48 um pitch over the whole block and are its
 only feed points. The die is a whole number of pitches, with 24 um from the outer
-bumps to every edge, so that the edges are fed like the inside. The width is two tiles,
-two 12 um edge margins and a 12 um channel between the columns, 2 x 126 + 3 x 12 = 288 um
-(6 pitches). The height is four tiles, two 4 um channels, the 40 um center band and the
-18 um north and south bands, 4 x 63 + 2 x 4 + 40 + 2 x 18 = 336 um (7 pitches).
+bumps to every edge, so that the edges are fed like the inside. The width, 288 um
+(6 pitches), holds two tiles and the 12 um channel between the columns, which leaves about
+22 um at each side. The height, 336 um (7 pitches), holds four tiles, two 4 um channels, the
+30 um north band and the 22 um south band, and the center band takes the remaining 43.80 um.
 
 The bumps sit at (24 + 48i, 24 + 48j) um, i from 0 to 5 and j from 0 to 6, VDD where
 i + j is even. That gives 42 sites, 21 of each net, and the VDD site at (72, 168) lies
 under the keep-out and is left out, so there are 20 VDD and 21 VSS bumps. Each bump feeds
-its net's M9 straps inside a 10 um square. Every point of every tile is within 56 um of
-a bump of each net, against 48 um inside the array. The worst VDD points are on the
-tile edges 13 um above and below the keep-out, and the worst VSS points are the outer
-corners of the corner tiles.
+its net's M9 straps inside a 10 um square. Every point of every tile is within 57 um of
+a bump of each net, against 48 um inside the array. The worst VDD point is on T2's edge
+above the keep-out (56.6 um), and the worst VSS points are the outer corners of the corner
+tiles (50.0 um).
 
 Thermal keep-out
 ----------------
 
 The thermal team's keep-out for the thermal diode and ring-oscillator monitor is
-14 x 14 um, centered at (72, 168) um, in the center band under the west column, 13 um
-from T2 and T4. It holds no cells, no signal wires and no bump, and only M8 and M9 cross
+14 x 14 um, centered at (72, 168) um, in the center band under the west column, 10.9 um
+below T2 and 18.9 um above T4. It holds no cells, no signal wires and no bump, and only M8 and M9 cross
 it. The plan widened the M8 and M9 straps through it toward the four nearest VDD bumps;
 the deck's width and spacing rules leave no room for that (``doc/floorplan.rst``), so the
 straps keep their drawn width, and the top's drop at each tile instance is taken from a
@@ -524,7 +522,8 @@ Verification
 The testbench is written from this specification and the interface document by someone
 other than the RTL's author, and a reference model checks every issue (valid, entry,
 payload and order). Its runs are ``test=directed``, ``test=full``, ``test=reset_core``,
-``test=reset_cfg``, ``test=workload``, which prints ``FIGURE
+``test=reset_cfg``, the register-port runs ``test=cfg``, ``test=cfg_clear`` and
+``test=cfg_transfer``, ``test=random`` with seeds 1 to 3, ``test=workload``, which prints ``FIGURE
 sustained_issues_per_cycle`` over its steady window, and ``test=virus``, at most 20,000
 cycles in which every cycle of its measured window holds three grants, six wakeups of held
 tags, two store-address resolutions of which one clears a column that holds an edge, and a

@@ -1,9 +1,10 @@
 # Whole sign-off from a clean checkout
 
 # Sign-off judges each level after its ECOs (threshold voltage, then resize and reroute, and at the
-# top repeaters on long output port nets and a last threshold-voltage pass), and the top takes that tile's views. Sign-off records only the inputs under the project's root,
-# and the top's levels check knows the tile's run by the GDS that run recorded, so every database
-# is named by a path under build/ (a link is fine) and never by an absolute one.
+# top repeaters on port nets and nets to tile inputs and a last threshold-voltage pass), and the
+# top takes that tile's views. Sign-off records only the inputs under the project's root, and the
+# top's levels check knows the tile's run by the GDS that run recorded, so every database is named
+# by a path through build/ (the link itself, never the folder it points to).
 TOP_RESULTS = $(abspath $(BUILD))/miq/results/asap7/miq/veco
 TILE_FINAL  = $(BUILD)/miq_tile/results/asap7/miq_tile/reco
 

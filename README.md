@@ -54,7 +54,13 @@ within 3.3 ns of its request, so the values and `SYNCED` stay right, but that re
 ratio. One mutant survives the bench: the core capturing the transfer fields at every edge but the
 take edge, which the pins can't tell apart, since the fields are stable across both edges. Three
 crossings into the tiles (the worst 308.8 ps at `u_tile2/req_in[79]`) run over the tiles with no
-row near their middle, so no repeater can split them; they pass the 320 ps limit.
+row near their middle, so no repeater can split them; they pass the 320 ps limit. Three comments
+in flow files state old figures: `flow/miq/config.mk` gives the channel between the columns 5.35
+um of rows (the routed top has 5.24 um), `flow/miq/setup.tcl` calls the north band the tallest
+(the center band is, at 43.80 um), and the header of `flow/lib/vt_eco.tcl` undoes a batch when the
+worst setup slack falls by 0.5 ps (the code undoes it when that slack turns negative or falls
+0.5 ps below a negative start). The steps are keyed by the content of these files, so correcting
+them reruns the top's layout, and they are left for the next change that reruns it.
 
 `ENTRIES` is 96, the low end of its range: the block places 225,732 cells at top-r23 (8 x 24,329
 in the tiles, 31,100 in the top) against the estimate of about 206,000.
@@ -119,7 +125,7 @@ the project's sign-off tool, on the path. The tile's flow runs at 6 threads and 
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours); each step is keyed by the content of what it reads (`scripts/keyed.sh`), so after a stop, or in a checkout laid anew over a kept `build/`, it goes on from the first step whose inputs changed |
 | `make signoff-layouts` | the layout steps of `make signoff` alone: both levels through their ECOs, with the extractions that the ECOs read |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff`, each read back by the tool that consumes it, with the drop per tile instance and the whole-block drop maps |
-| `make help` | every target |
+| `make help` | every target that carries a description |
 
 ## Documents
 
