@@ -8,8 +8,10 @@
 # 16 ps at SS where the views gave nothing (flat setup -15.5 ps, tile clock slew over the flat
 # check's 30 ps). A buffer at the pin alone (top-r16) sharpened the edge but drove its input over
 # the whole wire, and put those tiles' clocks 54 ps later. Here the branch is cut in two: one
-# repeater in the 4 um channel between the tile and its pair partner, halfway along the run, and
-# one at the pin in the outer band, so that each wire is about half as long and its RC a quarter.
+# repeater set in the 4 um channel between the tile and its pair partner, halfway along the run,
+# and one at the pin in the outer band, so that each wire is about half as long and its RC a
+# quarter. That channel has no rows, so legalization moves the halfway repeater to the nearest
+# row, about 53 um off on top-r17.
 #
 # CLOCK_PIN_MODE = halfway (default) sets both repeaters. CLOCK_PIN_MODE = wide sets only the pin's
 # repeater and gives the driver's net a non-default rule of 0.16 um width on M7 (the next width of
