@@ -418,3 +418,13 @@ it. Area is standard-cell area without fill.
      - 0 (signoff routing); DRC and LVS pass
      - 4,768.7 um2 (31,100 cells)
      - `top-r23 <top-r23.rst>`_
+   * - top-r24
+     - top
+     - make signoff --record at 498fa33 (comments changed in the port repeater ECO's inputs): the port repeater ECO onward rebuilt, the same netlist, GDS shapes, extraction and figures as top-r23; signoff PASS on both levels
+     - +3.57 ps
+     - 0
+     - +3.75 ps
+     - 0
+     - 0 (signoff routing); DRC and LVS pass
+     - 4,768.7 um2 (31,100 cells)
+     - `top-r24 <top-r24.rst>`_

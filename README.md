@@ -30,7 +30,9 @@ timing: the four-state run, the scan shift of the tile and of the top (71 chains
 (22.20% of 225,732 cells), the drop per tile instance and the floorplan checks. Flat timing gives
 functional SS setup -13.5 ps (TNS -31.9 ps, hold +19.3 ps), functional FF +323.2 ps and hold
 +3.3 ps, shift +4.99 ns and +19.3 ps at SS, and a clock slew of 133.9 ps at the tiles' first cells
-against 30 ps.
+against 30 ps. Run top-r24 (`make signoff SIGNOFF_ARGS=--record` at commit 498fa33, whose
+changes are comments in the port repeater ECO's inputs) rebuilt the top from that ECO on and gave
+the same netlist, layout, extraction and figures (`runs/top-r24.rst`).
 
 Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts (top-r23:
 functional SS -13.5 ps, clock slew at the tiles' first cells 133.9 ps against 30 ps). The tree drives the clock pins of
