@@ -260,6 +260,97 @@ task automatic case_r7();
   if (board.issues < ENTRIES) fail("bench: R7 issued too few ops");
 endtask
 
+// loads with pending tags on one port, accepted in the order given
+task automatic hold_on_port(int count, int port, output op_t ops [$]);
+  group_t group;
+  ops.delete();
+  for (int placed = 0; placed < count; ) begin
+    empty_group(group);
+    for (int s = 0; s < SLOTS && placed < count; s++) begin
+      group.op[s] = load_op(port, pending_tag(), stim.pick_pc(1'b0));
+      ops.push_back(group.op[s]);
+      placed++;
+    end
+    push(group);
+  end
+  while (stim.waiting.size() > 0 || stim.holding) @(core_tick);
+  cycles(3);
+endtask
+
+task automatic wait_occupancy(int count, int limit, string what);
+  for (int i = 0; model.occupancy() != count; i++) begin
+    if (i >= limit) fail($sformatf("bench: %s holds %0d entries, expected %0d", what, model.occupancy(), count));
+    @(core_tick);
+  end
+endtask
+
+// The odd entries issue and are refilled, so every old entry has younger ops on both sides of it.
+// All are then woken, oldest first, on one port, and issue one a cycle in age order. The second
+// round wakes them one cycle later, which moves every pick by a cycle against the row writes.
+task automatic case_refill_order();
+  int tags [$];
+  int order [$];
+  int odd [$];
+  op_t young [$];
+  $display("directed: odd entries refilled, then all woken on one port");
+  for (int delay = 1; delay <= 2; delay++) begin
+    fill_queue(ENTRIES, tags);
+    order.delete();
+    odd.delete();
+    foreach (tags[i]) begin
+      if (i % 2 == 1) odd.push_back(tags[i]);
+      else order.push_back(tags[i]);
+    end
+    wake_all(odd);
+    wait_occupancy(ENTRIES / 2, ENTRIES + 100, "odd entries issued");
+
+    // refill on port 0
+    hold_on_port(ENTRIES / 2, 0, young);
+    foreach (young[i]) begin
+      if (model.ops[young[i].serial].entry != 2 * i + 1)
+        fail($sformatf("bench: refill op %0d landed in entry %0d, not %0d", i, model.ops[young[i].serial].entry, 2 * i + 1));
+      order.push_back(young[i].tag);
+    end
+
+    cycles(delay);
+    wake_all(order);
+    drain(2 * ENTRIES + 200);
+  end
+endtask
+
+// The queue is filled and its oldest 24 entries issue. Groups of four and three then take the free
+// entries back, so disp_ready is judged at each free count down to its fall.
+task automatic case_ready_count();
+  int tags [$];
+  int freed [$];
+  int refill [$];
+  group_t group;
+  $display("directed: disp_ready while groups of four and three refill freed entries");
+  fill_queue(ENTRIES, tags);
+  for (int i = 0; i < 24; i++) freed.push_back(tags[i]);
+  wake_all(freed);
+  wait_occupancy(ENTRIES - 24, 100, "oldest entries issued");
+
+  // groups of four and three
+  for (int g = 0; g < 8; g++) begin
+    empty_group(group);
+    for (int s = 0; s < 4 - g % 2; s++) begin
+      int tag;
+      tag = pending_tag();
+      refill.push_back(tag);
+      group.op[s] = load_op(s % 2, tag, stim.pick_pc(1'b0));
+    end
+    push(group);
+  end
+  cycles(30);
+  if (model.occupancy() < ENTRIES - 8)
+    fail($sformatf("bench: refill left %0d entries held", model.occupancy()));
+
+  for (int i = 24; i < ENTRIES; i++) refill.push_back(tags[i]);
+  wake_all(refill);
+  drain(2 * ENTRIES + 200);
+endtask
+
 // flushes against ops already granted or registered for issue (R9)
 task automatic case_r9();
   $display("directed: R9 flush against ops in the issue stages");
@@ -458,6 +549,8 @@ task automatic test_directed();
   case_flush_none();
   case_flush_all();
   case_r7();
+  case_refill_order();
+  case_ready_count();
   case_r9();
   case_rob_full();
   case_findings();
