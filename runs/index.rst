@@ -428,3 +428,13 @@ it. Area is standard-cell area without fill.
      - 0 (signoff routing); DRC and LVS pass
      - 4,768.7 um2 (31,100 cells)
      - `top-r24 <top-r24.rst>`_
+   * - top-r25
+     - both
+     - make signoff --record at 3330324: sign-off of both levels again after two directed bench cases (an age bit of entry 84 and the open-entry count), layouts kept; top mutants 29 of 30 and 19 of 20 caught; signoff PASS on both levels
+     - +3.57 ps
+     - 0
+     - +3.75 ps
+     - 0
+     - 0 (signoff routing); DRC and LVS pass
+     - 4,768.7 um2 (31,100 cells)
+     - `top-r25 <top-r25.rst>`_

@@ -53,8 +53,12 @@ repeats every 6 `clk_cfg` cycles, but a core reset that lands mid-handshake can 
 transfer every 2 cycles, with the `clk_cfg` side taking the previous transfer's acknowledge from
 its synchronizer for the current one. At the specified clocks the core still takes each transfer
 within 3.3 ns of its request, so the values and `SYNCED` stay right, but that rests on the clock
-ratio. One mutant survives the bench: the core capturing the transfer fields at every edge but the
-take edge, which the pins can't tell apart, since the fields are stable across both edges. Three
+ratio. Two mutants of the top's draw survive the bench (run top-r25), and neither shows at the
+pins: the core capturing the transfer fields at every edge but the take edge, since the fields are
+stable across both edges, and an inverted clock into the clock gate of `u_tile0`'s row 11, which
+loads that row's registers at the falling edge of the cycle that writes it with the values they
+would take at the next rising edge, while every reader of them is either masked by the write or
+held off by the row's cleared request and grant flops until then. Three
 crossings into the tiles (the worst 308.8 ps at `u_tile2/req_in[79]`) run over the tiles with no
 row near their middle, so no repeater can split them; they pass the 320 ps limit. Three comments
 in flow files state old figures: `flow/miq/config.mk` gives the channel between the columns 5.35
