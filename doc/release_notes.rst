@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Tag ``release-1.2``, 2026-12-25. The layouts are those of release 1.1: the tile of run tile-r13
+and the top rebuilt in run top-r24 from its port repeater ECO on, whose netlist, GDS shapes and
+extraction equal top-r23's (``runs/top-r24.rst``). Sign-off is that of ``make signoff
+SIGNOFF_ARGS=--record`` at commit 3330324 (run top-r25, ``runs/top-r25.rst``). The RTL,
+constraints, flow settings and sign-off configuration and limits are those of release 1.1.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench's ``directed`` run refills the odd entries and drains all 96 on one port in age
+  order, and refills freed entries in groups of four and three. The top's mutant check now
+  catches 29 of 30 mutants over all modules (27 before) and 19 of 20 in control logic.
+* The documents state the flow and constraints as they are: the placed floorplan's figures in the
+  specification, the tile's port budgets (``wr_*`` 35%, ``ev_*`` and ``rst_n`` 40%) and the scan
+  ports' budgets in each mode, one SPEF per corner and the tile's single SDC in the hand-off, the
+  build order, the port repeater thresholds (288 ps for output ports, 310 ps for tile inputs) and
+  the clock balance's window (40 ps after or 45 ps before the mean).
+
+Signed off
+~~~~~~~~~~
+
+``signoff run --release`` passes on both levels at commit 3330324, on the same databases as
+``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS miq_tile: 28 passed    (setup +11.50 ps at SS, hold +7.25 ps at FF, 8.83 mW)
+   SIGNOFF PASS miq: 30 passed         (setup +3.57 ps at SS, hold +3.75 ps at FF, 96.3 mW)
+
+Every figure of release 1.1 stands. The own checks pass except flat timing, as in release 1.1.
+
+Delivered
+~~~~~~~~~
+
+``make handoff`` on the databases of top-r24 and tile-r13 wrote and read back the same views as
+release 1.1.
+
+Open
+~~~~
+
+As in release 1.1. Two of the top's mutants survive and can't be seen at the pins (README).
+
 Release 1.1
 -----------
 

@@ -72,3 +72,14 @@ The layouts, and with them every timing, power and layout figure, are those of t
 tile-r13; ``runs/signoff.csv`` did not change. The own checks gave the same figures: flat timing
 fails as before (func SS setup -13.5 ps, TNS -31.9 ps, tile clock slew 133.9 ps), and the others
 pass.
+
+Release runs
+------------
+
+``signoff run --release`` on both levels, each in its own output folder, at the same commit and
+on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS miq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS miq: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -13,7 +13,7 @@ allocation, the predictor, event capture, the grant merge and the register port.
 The routed top of run top-r23 after its ECOs, with its eight tiles (M2 to M7, M7 violet).
 The buses between the bands cross the tiles on M7, and the white square is the thermal keep-out.
 
-**Status: both levels pass `signoff` (release 1.1); flat timing, an own check, is open.** The
+**Status: both levels pass `signoff` (release 1.2); flat timing, an own check, is open.** The
 figures come from `make signoff SIGNOFF_ARGS=--record` at commit 9b7fad3 (run top-r23,
 `runs/top-r23.rst`, over tile-r13's layout and top-r22's routed top; 6 threads for the tile, 12
 for the top, 8 for sign-off). It carries the register port mended at commit b156a19 (a `CLEAR`
@@ -32,7 +32,9 @@ functional SS setup -13.5 ps (TNS -31.9 ps, hold +19.3 ps), functional FF +323.2
 +3.3 ps, shift +4.99 ns and +19.3 ps at SS, and a clock slew of 133.9 ps at the tiles' first cells
 against 30 ps. Run top-r24 (`make signoff SIGNOFF_ARGS=--record` at commit 498fa33, whose
 changes are comments in the port repeater ECO's inputs) rebuilt the top from that ECO on and gave
-the same netlist, layout, extraction and figures (`runs/top-r24.rst`).
+the same netlist, layout, extraction and figures (`runs/top-r24.rst`). Run top-r25 (`make signoff
+SIGNOFF_ARGS=--record` at commit 3330324, with two more directed bench cases) signed both levels
+off again on those layouts, with the same figures (`runs/top-r25.rst`).
 
 Open: flat timing (`make flat-timing`, an own check) fails, a miss after five attempts (top-r23:
 functional SS -13.5 ps, clock slew at the tiles' first cells 133.9 ps against 30 ps). The tree drives the clock pins of
@@ -45,8 +47,9 @@ top-r21): the slew fell to 22.0 ps and flat timing to -9.7 ps at one endpoint, b
 sign-off then failed, so the chains are off in the flow (`CLOCK_FAR_PINS = 0`). The miss stands
 in `signoff/pending` with its figures and cause.
 
-Release 1.1 (`doc/release_notes.rst`, runs tile-r13 and top-r23) is this state. Release 1.0 (runs
-tile-r12 and top-r20) predates the mended register port.
+Release 1.2 (`doc/release_notes.rst`, runs tile-r13, top-r24 and top-r25) is this state: the
+layouts of release 1.1 (runs tile-r13 and top-r23), a stronger bench and corrected documents.
+Release 1.0 (runs tile-r12 and top-r20) predates the mended register port.
 
 Weaknesses found and not mended: the register port's transfer loop has two steady rhythms. It
 repeats every 6 `clk_cfg` cycles, but a core reset that lands mid-handshake can leave it loading a
