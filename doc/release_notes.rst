@@ -7,8 +7,9 @@ Release 1.2
 Tag ``release-1.2``, 2026-12-25. The layouts are those of release 1.1: the tile of run tile-r13
 and the top rebuilt in run top-r24 from its port repeater ECO on, whose netlist, GDS shapes and
 extraction equal top-r23's (``runs/top-r24.rst``). Sign-off is that of ``make signoff
-SIGNOFF_ARGS=--record`` at commit 3330324 (run top-r25, ``runs/top-r25.rst``). The RTL,
-constraints, flow settings and sign-off configuration and limits are those of release 1.1.
+SIGNOFF_ARGS=--record`` at commit 3330324 (run top-r25, ``runs/top-r25.rst``). The tagged commit
+changes, after that run, only the run records, the README and these notes. The RTL, constraints,
+flow settings and sign-off configuration and limits are those of release 1.1.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
